@@ -46,10 +46,15 @@ check-floorplan: place
 
 .PHONY: check-function check-early check-floorplan
 
-# Layout picture of the placed A0 database for the README
-picture: place
-	ODB=$(PLACED_A0) BOXES=build/picture_a0.txt openroad -exit -no_init flow/picture.tcl
+# Layout pictures of the routed A0 database for the README: cells and macros
+# from the database, and the signal wiring of M4 to M7 from the GDS
+A0_FINAL = build/flow/a0/results/asap7/sungrebe/base
+picture:
+	test -f $(A0_FINAL)/6_final.odb -a -f $(A0_FINAL)/6_final.gds
+	ODB=$(A0_FINAL)/6_final.odb BOXES=build/picture_a0.txt openroad -exit -no_init flow/picture.tcl
 	$(PYTHON) flow/picture.py build/picture_a0.txt doc/layout_a0.png
+	$$PYTHON_EXE flow/picture_gds.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		$(A0_FINAL)/6_final.gds doc/layout_a0_routed.png 700
 
 .PHONY: picture
 
@@ -57,7 +62,9 @@ picture: place
 # Every stage is timed into build/stage_times_REV.txt. The command and the own
 # checks all run even when one fails, and the target fails if any did.
 FLOW_STAGES := synth floorplan place cts groute route final
-FINAL_DB = build/flow/$(REV)/results/asap7/sungrebe/base/6_final.odb
+# The flow variant whose routed database is judged
+VARIANT ?= base
+FINAL_DB = build/flow/$(REV)/results/asap7/sungrebe/$(VARIANT)/6_final.odb
 PLACED_DB = build/flow/$(REV)/results/asap7/sungrebe/base/3_place.odb
 
 signoff:
@@ -77,7 +84,7 @@ signoff:
 	echo "make signoff: passed"
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --out build/signoff/$(REV) -j 8
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) -D variant=$(VARIANT) --out build/signoff/$(REV) -j 8
 
 check-floorplan-rev:
 	ODB=$(PLACED_DB) REV=$(REV) MAX_ROUTING_LAYER=M7 \

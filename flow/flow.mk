@@ -26,6 +26,7 @@ ORFS_DETAIL = $(ORFS_CALL) NUM_CORES=14
 # settings into its own.
 FLOW_CONFIG := flow/config.mk flow/$(REV).mk constraints/sungrebe_func.sdc
 FLOW_RTL = $(sort $(wildcard rtl/*.sv))
+include flow/stages/droute.mk
 
 # Stage digests
 # Each stage keeps its database under build/flow/REV and is redone only when the
@@ -110,10 +111,11 @@ $(FLOW_STAMPS)/groute.done: $(FLOW_STAMPS)/groute.sum
 
 # Detailed route and fill cells
 $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/groute.done FORCE
-	$(call flow_digest,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) flow/stages/route.mk)
+	$(call flow_digest,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) flow/stages/route.mk \
+		flow/stages/droute.mk)
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum
-	$(ORFS_DETAIL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_DETAIL) $(DROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final report, netlist and GDS

@@ -3,7 +3,8 @@ Runs
 
 One row for each run that reached a stage worth recording. Figures are at
 the slow corner (SS, 0.63 V, 100 C) with the func constraints unless the
-record says otherwise. Each run that decided something has a record of its
+record says otherwise; from run r1 on they are sign-off's, with extracted
+parasitics. Each run that decided something has a record of its
 own beside this file.
 
 Until commit ``6513c3f`` the build link was tracked by the repository, so a
@@ -99,3 +100,15 @@ working build at the same commit.
      - 97,315
      - 13,304
      - ``006-a0-clock-tree.rst``, ``007-a0-first-route.rst``
+   * - r1
+     - commit of record 008, on c1's global route
+     - a0
+     - detailed route, GDS, full sign-off (FAIL)
+     - -270.9
+     - -38,370
+     - -143.0 (func FF), -363.3 (shift SS)
+     - 0
+     - 2 (router and sign-off, M4)
+     - 97,315
+     - 13,304
+     - ``008-a0-first-signoff.rst``

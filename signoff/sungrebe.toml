@@ -6,11 +6,13 @@ patience = 4
 
 [vars]
 rev = "a0"
+# The flow variant whose routed database is judged; 'base' is the flow's own
+variant = "base"
 
 [files]
 synth = "build/flow/$rev/results/asap7/sungrebe/base/1_2_yosys.v"
-odb = "build/flow/$rev/results/asap7/sungrebe/base/6_final.odb"
-gds = "build/flow/$rev/results/asap7/sungrebe/base/6_final.gds"
+odb = "build/flow/$rev/results/asap7/sungrebe/$variant/6_final.odb"
+gds = "build/flow/$rev/results/asap7/sungrebe/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -9,19 +9,25 @@ single-port SRAM macros, delivered as revision A0 and as revision B0, which
 cedes a strip along the east edge. The block is one flat level, so no timing
 across a hierarchy is needed.
 
-![A0 after placement, run p3: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
+![A0 routed, run r1: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
+
+![A0 signal wiring from the GDS of run r1: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
 
 ## Status
 
-The block is not signed off. What stands, as of commit `f427969` and the
+The block is not signed off. Revision A0 is routed to GDS from committed
+files, and the sign-off command has been run on it in full; its verdict is
+SIGNOFF FAIL, and every failing item is a row of `signoff/pending`. What
+stands, as of the commit that added `runs/008-a0-first-signoff.rst` and the
 run records named below:
 
 - Specification, interface, integration notes, floorplan derivation and the
   design review table are in `doc/`.
 - The reference model writes the vectors, and the RTL matches it bit for bit:
-  sign-off's `bench` passes all 12 runs, `coverage` passes, and `mutants`
-  catches 28 of 30 (the two survivors change nothing at the ports, as
-  `tb/README.rst` explains). All three run in CI.
+  sign-off's `bench` passes all runs, `coverage` passes (100% of lines,
+  99.7% of branches), and `mutants` catches 28 of 30 (the two survivors
+  change nothing at the ports, as `tb/README.rst` explains). All three run in
+  CI.
 - RTL freeze: the RTL of commit `63edd0c` is frozen. Later RTL changes need a
   reason from a report, a review or a failing test.
 - Revision A0 is synthesized, scan-inserted (16 chains of 813 and 814 flops,
@@ -30,27 +36,40 @@ run records named below:
 - A0 has a clock tree built from the data flow: the SRAM clock pins are hung
   on the register tree 51 ps ahead of the flops' mean arrival, and the clock
   drivers of port register banks move to earlier taps (runs 006 and 007).
-- A0 is globally routed with no overflow. Detailed routing was still running
-  at this commit, with 41,288 violations after its first pass, so there is no
-  GDS yet and the full sign-off run has not been made (run c1,
-  `runs/007-a0-first-route.rst`).
-- The scan shift simulation passes all 16 chains on the A0 clock-tree
-  database (`tests/scan/README.rst`), and the four-state reset check in
-  Icarus passes 9 of 9 (`tests/four_state/README.rst`).
+- A0 is routed (run r1, `runs/008-a0-first-signoff.rst`): the detailed
+  router left 2 M4 spacing errors at two SRAM pins after 20 passes, in
+  2 h 29 min at fourteen threads; the GDS is written by the final stage.
+- The full sign-off run of A0 (run r1) passes 24 checks, among them DRC,
+  LVS, equivalence, gate-level simulation, crossings, power (130.8 mW on the
+  workload) and IR drop (1.07%), and fails routing (the 2 M4 errors), slack,
+  clocks and electrical; `runs/signoff.csv` holds its figures.
+- On the routed A0 database the scan shift simulation passes all 16 chains
+  (`tests/scan/README.rst`), the layout check passes, and the four-state
+  reset check in Icarus passes 9 of 9 (`tests/four_state/README.rst`).
 - Revision B0 is placed and global routed before the clock tree with no
   overflow, which proves the channel widths, and its floorplan check against
   A0, which includes the pin comparison, passes (run g1).
 
-Open:
+Open (rows of `signoff/pending`, figures of run r1):
 
-- Setup and hold after the tree: -39.7 ps setup over 276 endpoints at the
-  slow corner with placement parasitics, and a hold miss of up to 139.5 ps on
-  scan paths with global-route parasitics (run c1). The inferred clock gates
-  spread the flops over 140 ps.
-- The full sign-off run of A0, and with it `signoff/pending`; detailed route
-  and GDS of B0.
-- The ring-to-core crossing into the limit register misses its 937 ps bound
-  by 15 ps because of the ring's hold cells.
+- Setup: -270.9 ps over 1,257 endpoints at the slow corner with extracted
+  parasitics, against -39.7 ps with placement estimates after the tree. The
+  worst nets run about three times their Manhattan length on M5 and M6 over
+  the macro rows, and the gated capture branches arrive up to 141 ps before
+  the ungated launch registers.
+- Hold: -143.0 ps (func, fast corner) on scan inputs behind clock gates, and
+  -363.3 ps in shift mode on the core-to-ring crossings, which shift mode
+  times with the ring clock's 250 ps hold uncertainty while the flow repairs
+  with the func constraints only; removal of ring_rst_n in shift mode misses
+  by 281.5 ps.
+- Slew over 320 ps at 842 pins on the same long nets, one pin 0.3 fF over
+  its capacitance limit, clock slew over 60 ps at 67 pins at the typical
+  corner, one port register 59.8 ps from the mean arrival against 46.85,
+  and 14 scan_in ports without a buffer.
+- No repair has run on extracted parasitics: an ECO stage on the routed
+  database did not work in this OpenROAD build (record 008 lists where it
+  stopped), so it is not in the flow.
+- Detailed route and GDS of B0.
 - CI takes about 40 minutes, over the 20-minute aim; synthesis and global
   placement are most of it.
 - A weakness found while building the parity run: a codeword that converges
@@ -61,25 +80,28 @@ Open:
 
 ## Targets and results
 
-Figures of runs p3 and c1 (A0) and g1 (B0), RTL of commit `63edd0c`, unless
-the row says otherwise. Timing before routing has estimated parasitics, so it
-is a trend, not a sign-off figure.
+Figures of runs p3, c1 and r1 (A0) and g1 (B0), RTL of commit `63edd0c`,
+unless the row says otherwise. Figures of r1 are sign-off's, from the routed
+A0 database with extracted parasitics; earlier timing has estimated
+parasitics, so it is a trend, not a sign-off figure.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -39.7 ps, 276 endpoints, after the tree | c1 |
-| ring clock | 10 ns, asynchronous | ring paths met; ring-to-core bound missed by 15 ps | c1 |
+| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -270.9 ps, 1,257 endpoints (SS); -70.1 ps (TT); +50.9 ps (FF); hold WNS -143.0 ps (func FF), -363.3 ps (shift SS) | r1 |
+| ring clock | 10 ns, asynchronous | ring paths met in func; ring_rst_n removal -281.5 ps in shift mode | r1 |
 | throughput | iteration cycles x lanes at most 70,656 | 1,984 x 32 = 63,488 | sign-off bench, workload run |
-| cells | ceiling 100,000, planned about 50,000 | 82,356 synthesized, 84,471 placed, 97,315 after the tree | c1 |
-| SLVT share | at most 32% of cells | 7.4% placed, 7.3% after the tree | c1, `make check-layout` |
+| cells | ceiling 100,000, planned about 50,000 | 82,356 synthesized, 84,471 placed, 97,315 in the routed database, fill not counted | r1 |
+| SLVT share | at most 32% of cells | 7.27% routed | r1, `make check-layout` |
 | utilization, A0 | 43% | 43.00% at floorplan | p3, floorplan check |
 | aspect ratio | 1.4 tall to 1 wide | 1.399 (188.30 x 263.52 um core) | p3 |
 | utilization, B0 | 48% | 47.99% at floorplan, strip of 10.2 um; global route overflow 0 | g1, floorplan check |
 | SRAM clock | about 50 ps ahead of the flops' mean arrival | 51 ps (574.8 to 626.2 ps against a mean of 647 ps) | c1 |
-| port registers | within 47 ps of the mean arrival | 612.9 to 709.1 ps against 647 ps | c1 |
-| signal layers | M1 to M7, M8 and M9 for power | global route on M2 to M7 | c1 |
-| static IR drop | under 3% per rail | not yet run by sign-off | |
-| sign-off | SIGNOFF PASS at A0 and B0 | not yet run on a routed database | |
+| port registers | within 47 ps of the mean arrival | 1 of 1,120 over: 59.8 ps (SS) from a mean of 601.2 ps | r1 |
+| signal layers | M1 to M7, M8 and M9 for power | signal wires on M2 to M7 (1.34 m), supply pins on M9 | r1, `make check-layout` |
+| static IR drop | under 3% per rail | 1.07% (7.5 mV) | r1 |
+| power | no limit; measured on the workload | 130.8 mW, 88.0 mW of it in the macros | r1 |
+| DRC, LVS | clean | sign-off's DRC 0 and LVS passed; routing check: 2 M4 spacing errors at SRAM pins | r1 |
+| sign-off | SIGNOFF PASS at A0 and B0 | A0: SIGNOFF FAIL, 24 checks passed, routing, slack, clocks and electrical failed (all listed in `signoff/pending`); B0 not routed | r1 |
 
 ## Layout of the repository
 
@@ -103,7 +125,8 @@ the 20-minute aim: synthesis and global placement take most of it.
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with
 read_slang, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
-Verilator 5, Icarus Verilog, Python 3 with numpy, and GNU make. Nothing of the
+Verilator 5, Icarus Verilog, Python 3 with numpy, KLayout's Python module
+(`$PYTHON_EXE`, for the GDS picture), and GNU make. Nothing of the
 kit or of the flow is copied into the repository.
 
 ## Commands
@@ -117,8 +140,8 @@ kit or of the flow is copied into the repository.
 | `make power-sources REV=a0` | rewrites the feed points of `signoff/sungrebe_REV.toml` from the floorplan |
 | `make four-state` | the four-state reset check in Icarus (`tests/four_state/`) |
 | `make cases` | rewrites `tests/cases` from the model |
-| `make synth floorplan place cts groute route final REV=a0` | one stage of the flow; each stage keeps its database under `build/flow/REV` and is redone only when its inputs change |
-| `make picture` | redraws `doc/layout_a0.png` from the placed A0 database |
+| `make synth floorplan place cts groute route final REV=a0` | one stage of the flow; each stage keeps its database under `build/flow/REV` and is redone only when its inputs change; detailed route stops after 20 passes (`flow/stages/droute.mk`) |
+| `make picture` | redraws `doc/layout_a0.png` from the routed A0 database and `doc/layout_a0_routed.png` from its GDS |
 
 The test command is `make -j 3 --output-sync=target ci`, which `.ci/run`
 calls.
