@@ -16,6 +16,23 @@ sign-off's tools. Stage times from ``build/stage_times_a0.txt``::
     scan-shift 348 s
     four-state 9 s
 
+The earlier stages were not redone in this run. The flow's own logs of the
+working build give the last run of each step (threads as above; placement
+from commit ``275e9dd``, tree and global route from record 007)::
+
+    step                    elapsed     step                    elapsed
+    1_2_yosys                 6:56      4_1_cts                  17:25
+    1_synth                   0:27      5_1_grt                  30:07
+    2_1 to 2_4 floorplan      2:29      5_2_route              2:37:03
+    3_1, 3_2 placement        0:54      5_3_fillcell              0:33
+    3_3_place_gp             17:35      6_1_fill                  0:22
+    3_4_place_resized         2:20      6_report                  6:10
+    3_5_place_dp              1:37      6_1_merge (GDS)           0:19
+
+From a clean checkout, ``make signoff REV=a0`` therefore takes about
+4 h 10 min to GDS at these thread counts, and 50 minutes more for the
+sign-off run.
+
 Detailed route
 --------------
 
@@ -54,8 +71,15 @@ equiv, coverage, lvs, parasitics, corners, macros, power (130.8 mW on the
 workload, 88.0 of it in the macros), gatesim, ir (1.07%, 7.5 mV, with the
 feed points of ``signoff/sungrebe_a0.toml``), exceptions, constrained, sdc,
 drc (0 violations), mutants, rtl and goals. The record check failed only
-because ``runs/signoff.csv`` had no row; the run with ``--record`` that wrote
-it is the second run of this record. Every other failing item is a row of
+because ``runs/signoff.csv`` had no row. A second full run on the same
+database with ``--record`` wrote ``runs/signoff.csv`` and ended with the
+same failures and the same figures (setup -0.270907 ns, hold -0.36327 ns,
+130.837 mW)::
+
+    SIGNOFF FAIL sungrebe-a0 (not signed off): 24 passed; failed: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It still reads FAIL rather than OPEN because both runs started before
+``signoff/pending`` was written. Every other failing item is a row of
 ``signoff/pending``. The tool's lines::
 
     FAIL  routing      5 of 6 items passed, 2948 s
