@@ -78,8 +78,16 @@ same failures and the same figures (setup -0.270907 ns, hold -0.36327 ns,
 
     SIGNOFF FAIL sungrebe-a0 (not signed off): 24 passed; failed: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-It still reads FAIL rather than OPEN because both runs started before
-``signoff/pending`` was written. Every other failing item is a row of
+Both read FAIL rather than OPEN because they started before
+``signoff/pending`` was written. The four failing checks, run again with
+the list in place (``--only routing,electrical,clocks,slack``), are all open,
+so every failing item has its row::
+
+    OPEN  electrical   0 of 13 items passed, 406 s
+    OPEN  slack        34 of 45 items passed, 408 s
+    OPEN  clocks       11 of 16 items passed, 1398 s
+    OPEN  routing      5 of 6 items passed, 1561 s
+    SIGNOFF PARTIAL sungrebe-a0 (not signed off): 0 passed; open: routing, slack, clocks, electrical; not run: ... Every other failing item is a row of
 ``signoff/pending``. The tool's lines::
 
     FAIL  routing      5 of 6 items passed, 2948 s
@@ -125,6 +133,9 @@ M6 across the macro rows::
     _039079_   (43, 46) to (141, 44) um   295 um: M4 6, M5 86, M6 177, M7 26
     net25462   fanout 7                    310 um: M3 34, M4 151, M5 85, M6 36
 
+The global-route guides of ``5_1_grt.odb`` already span the same lengths
+(``_039079_``: 88 um of M5 and 179 um of M6 guides; ``net25045``: 131 um of
+M5), so the detour comes from global route, not from the detailed router.
 The extraction itself agrees with the estimate per micron (255 pF over
 1.34 m of wire, 0.19 fF/um against the platform's 0.17), so the loss is in
 the routes' length and in the logic being placed beside its driver rather
@@ -174,7 +185,7 @@ Next
 1. Before placement: keep logic beside its loads on the west-to-lanes
    broadcast (the write control and address nets), and make global route
    resistance-aware with the long nets on M5 to M7, judged at global route by
-   the routed length of the nets above against their Manhattan length.
+   the guides' length of the nets above against their Manhattan length.
 2. Balance the gated branches against the ungated tree (141 ps here), or
    move the enable gating out of synthesis's inferred clock gates.
 3. A working ECO stage on the routed database for hold, slew and the two M4

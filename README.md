@@ -42,7 +42,9 @@ run records named below:
 - The full sign-off run of A0 (run r1) passes 24 checks, among them DRC,
   LVS, equivalence, gate-level simulation, crossings, power (130.8 mW on the
   workload) and IR drop (1.07%), and fails routing (the 2 M4 errors), slack,
-  clocks and electrical; `runs/signoff.csv` holds its figures.
+  clocks and electrical; `runs/signoff.csv` holds its figures. Run again
+  with `signoff/pending` in place, those four checks are open, with every
+  failing item on the list.
 - On the routed A0 database the scan shift simulation passes all 16 chains
   (`tests/scan/README.rst`), the layout check passes, and the four-state
   reset check in Icarus passes 9 of 9 (`tests/four_state/README.rst`).
