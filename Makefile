@@ -3,7 +3,7 @@
 #   make bench        sign-off's lock, design and bench checks on the RTL
 #   make ci           what CI runs on every landing
 #   make four-state   the four-state reset check in Icarus
-#   make picture      redraws the layout picture from the placed A0 database
+#   make picture      redraws the layout pictures of a routed revision (REV=a0|b0)
 #   make signoff      rebuilds A0 and B0 to GDS, runs the sign-off command and the own checks on each,
 #                     and builds the hand-off views and the pin comparison
 
@@ -48,17 +48,22 @@ check-floorplan: place
 
 .PHONY: check-function check-early check-floorplan
 
-# Layout pictures of the routed A0 database for the README: cells and macros
-# from the database, and the signal wiring of M4 to M7 from the GDS
-A0_FINAL = build/flow/a0/results/asap7/sungrebe/base
+# Layout pictures of a routed revision for the README: cells and macros from the
+# database, and the signal wiring of M4 to M7 from the GDS
+#   make picture REV=a0|b0
 picture:
-	test -f $(A0_FINAL)/6_final.odb -a -f $(A0_FINAL)/6_final.gds
-	ODB=$(A0_FINAL)/6_final.odb BOXES=build/picture_a0.txt openroad -exit -no_init flow/picture.tcl
-	$(PYTHON) flow/picture.py build/picture_a0.txt doc/layout_a0.png
+	test -f $(FINAL_DB) -a -f $(FINAL_DB:.odb=.gds)
+	ODB=$(FINAL_DB) BOXES=build/picture_$(REV).txt openroad -exit -no_init flow/picture.tcl
+	$(PYTHON) flow/picture.py build/picture_$(REV).txt doc/layout_$(REV).png
 	$$PYTHON_EXE flow/picture_gds.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		$(A0_FINAL)/6_final.gds doc/layout_a0_routed.png 700
+		$(FINAL_DB:.odb=.gds) doc/layout_$(REV)_routed.png 700
 
-.PHONY: picture
+# The global router's congestion map of a revision (groute_post.tcl writes it)
+congestion-picture:
+	$(PYTHON) flow/congestion_picture.py build/flow/$(REV)/reports/asap7/sungrebe/base/congestion_map.csv \
+		doc/congestion_$(REV).png
+
+.PHONY: picture congestion-picture
 
 # Full sign-off of both revisions from a clean checkout
 # Synthesis runs once, since B0 takes A0's netlist. The revisions then go
@@ -69,7 +74,7 @@ picture:
 # one fails, and the target fails if any did.
 REVISIONS := a0 b0
 BUILD_STAGES := floorplan place cts groute detours
-ROUTE_STAGES := route final
+ROUTE_STAGES := route eco final
 REVISION_CHECKS := signoff-run check-floorplan-rev check-layout scan-shift four-state
 # The flow variant whose routed database is judged
 VARIANT ?= base
@@ -92,6 +97,9 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -j 2 -k $(addprefix signoff-checks-,$(REVISIONS)) || failed="$$failed revision-checks"; \
 	$(MAKE) --no-print-directory views-all pin-compare pin-compare-test || failed="$$failed views-and-pins"; \
+	for rev in $(REVISIONS); do \
+	  test ! -f build/flow/$$rev/eco.failed || failed="$$failed eco-$$rev"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: passed"
 

@@ -132,8 +132,41 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum
 	$(ORFS_DETAIL) $(DROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Timing ECO on the routed database
+# flow/eco.tcl repairs slew, capacitance, setup (sizing and Vt only) and hold on
+# the parasitics that flow/eco_extract.tcl writes, legalizes the new and resized
+# cells with every other cell locked, and routes the changed nets again. Its
+# result becomes 5_route.odb, which the final stage reads. When the ECO fails,
+# the routed database goes on unchanged to the final stage, and eco.failed
+# records it so that make signoff fails.
+ECO_WORK = $(FLOW_WORK)/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/sungrebe/base
+
+$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.done FORCE
+	$(call flow_digest,$(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_CONFIG) flow/stages/route.mk \
+		flow/stages/droute.mk flow/eco.tcl flow/eco_extract.tcl)
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum
+	@mkdir -p $(ECO_WORK)
+	rm -f $(FLOW_WORK)/eco.failed
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+	if $(ORFS_DETAIL) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	     ECO_DATABASE=$(abspath $(FLOW_RESULTS)/5_3_fillcell.odb) ECO_SPEF=$(abspath $(ECO_WORK)/5_3_fillcell.spef) \
+	   && $(ORFS_DETAIL) $(DROUTE_SETTINGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	     ECO_DATABASE=$(abspath $(FLOW_RESULTS)/5_3_fillcell.odb) ECO_SPEF=$(abspath $(ECO_WORK)/5_3_fillcell.spef) \
+	     ECO_OUTPUT=$(abspath $(ECO_WORK)/5_4_eco.odb) ECO_BASELINE_DRC=$(abspath $(ECO_REPORTS)/5_route_drc.rpt); then \
+	  cp $(ECO_WORK)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	  grep -h '^5_4_eco' $(ECO_REPORTS)/5_4_eco.rpt; \
+	else \
+	  echo "eco: failed, the routed database goes on unchanged" | tee $(FLOW_WORK)/eco.failed; \
+	fi
+	touch $@
+
+eco: $(FLOW_STAMPS)/eco.done
+.PHONY: eco
+
 # Final report, netlist and GDS
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/route.done FORCE
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.done FORCE
 	$(call flow_digest,$(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/stages/route.mk \
 		flow/final_pre.tcl)
 

@@ -4,6 +4,13 @@
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 estimate_parasitics -global_routing
 
+# The global router's congestion map, per GCell and layer direction, for
+# flow/congestion_picture.py. It is a diagnostic, not a check: a failure to
+# write it is reported and the stage goes on.
+if {[catch {gui::dump_heatmap Routing $::env(REPORTS_DIR)/congestion_map.csv} message]} {
+  puts "groute_post: congestion map not written: $message"
+}
+
 proc report_repair {label} {
   puts [format "groute_post %s: setup WNS %.1f ps TNS %.1f ps, %d setup and %d hold endpoints failing, hold WNS %.1f ps, %d instances" \
     $label [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
@@ -28,8 +35,23 @@ report_repair "after setup repair"
 # Hold cells are capped at 3% of the instances: in run c1 hold repair at this
 # stage ran on for 20 minutes on a single scan path behind a clock gate.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3 -verbose
+# Delay-cell chains where the repair stops short (the ring clock's paths)
+source flow/hold_chains.tcl
+hold_chains groute_post $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 report_repair "after hold repair"
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/groute_post_after_hold.rpt
+
+# Setup after the hold step
+# The hold cells' legalization and the incremental route moved setup from
+# 0 to -158.9 ps in run r2, so setup is repaired once more on the new routes,
+# by sizing and Vt only, which adds no cell that the router must place.
+repair_timing -setup -setup_margin 0 -sequence sizeup,vt_swap -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_recovery.rpt
+estimate_parasitics -global_routing
+report_repair "after setup recovery"
