@@ -58,10 +58,13 @@ picture:
 	$$PYTHON_EXE flow/picture_gds.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		$(FINAL_DB:.odb=.gds) doc/layout_$(REV)_routed.png 700
 
-# The global router's congestion map of a revision (groute_post.tcl writes it)
+# Where the global router overflowed in its rounds (reports of groute_post's
+# stage), over the die of the revision
+DIE_SIZE_a0 := 192.618 267.84
+DIE_SIZE_b0 := 182.412 267.84
 congestion-picture:
-	$(PYTHON) flow/congestion_picture.py build/flow/$(REV)/reports/asap7/sungrebe/base/congestion_map.csv \
-		doc/congestion_$(REV).png
+	$(PYTHON) flow/congestion_picture.py $(DIE_SIZE_$(REV)) doc/congestion_$(REV).png \
+		$$(ls build/flow/$(REV)/reports/asap7/sungrebe/base/congestion-*.rpt | sort -t- -k2 -n)
 
 .PHONY: picture congestion-picture
 

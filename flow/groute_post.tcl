@@ -4,13 +4,6 @@
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 estimate_parasitics -global_routing
 
-# The global router's congestion map, per GCell and layer direction, for
-# flow/congestion_picture.py. It is a diagnostic, not a check: a failure to
-# write it is reported and the stage goes on.
-if {[catch {gui::dump_heatmap Routing $::env(REPORTS_DIR)/congestion_map.csv} message]} {
-  puts "groute_post: congestion map not written: $message"
-}
-
 proc report_repair {label} {
   puts [format "groute_post %s: setup WNS %.1f ps TNS %.1f ps, %d setup and %d hold endpoints failing, hold WNS %.1f ps, %d instances" \
     $label [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
