@@ -10,4 +10,8 @@ export SKIP_LAST_GASP = 1
 # asked: in run r1 the lane gates' branches arrived up to 141 ps before the
 # ungated registers. CTS_ARGS replaces the stock arguments, so they are
 # repeated here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# Leaf clusters are held to 20 um across and 16 sinks: in run r5 a leaf of the
+# default 50 um held 17 lane flops 49 um apart, and its wire took 143 ps on
+# global-route parasitics against the tree's estimate.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+	-sink_clustering_max_diameter 20 -sink_clustering_size 16

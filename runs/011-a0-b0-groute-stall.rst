@@ -1,0 +1,96 @@
+A0 and B0 to global route from an empty build; the incremental route after hold repair
+=====================================================================================
+
+Run r5 rebuilt A0 and B0 from an empty build folder at commit ``83ce0c4``
+(the branch-by-branch stitch of run r4) with three changes to
+``flow/groute_post.tcl`` that the global-route stage read when it reached its
+hook: hold chains (``flow/hold_chains.tcl``) after hold repair, a second
+setup repair by sizing and Vt after the hold step, and a call that tried to
+write the router's congestion heat map. Synthesis ran once; the revisions
+then ran side by side (four threads to placement, eight from the tree on).
+
+Stage times (``build/stage_times_REV.txt``)::
+
+    stage        A0       B0
+    floorplan    118 s    165 s
+    place      1,349 s  1,335 s    (scan_stitch.tcl alone: 368 s)
+    cts          736 s    874 s
+    groute     stopped  stopped    (see below)
+
+The A0 databases up to the tree are the same as run r4's (same figures to
+the tenth of a picosecond: placement -2.8 ps, tree -19.7 ps over 72
+endpoints, hold -140.4 ps over 31). B0 after the tree: setup -38.2 ps (39
+endpoints), hold -101.7 ps (27), 91,105 cells.
+
+Hold repair stops on the ring clock's paths
+-------------------------------------------
+
+The tree's hold repair ends with ``RSZ-0064`` on both revisions. Its worst
+endpoints are all ring-domain flops of ``ring_node`` (and the ring reset
+synchronizer), whose paths carry the ring clock's 250 ps hold uncertainty
+and have 9.4 ns of setup slack; the repair puts two or three HB4 cells on
+such a path and then stops (A0: ``ring_node.node.access_address[7]`` SI,
+-140.4 ps behind two HB4 cells). ``flow/hold_chains.tcl`` puts a chain of
+HB4 cells in front of each such endpoint, sized from the hold slack at
+35 ps a cell and limited by the setup slack at 130 ps a cell. Run on A0's
+``4_cts.odb`` alone (then detailed placement and placement parasitics)::
+
+    hold_chains test: 39 failing hold endpoints, 106 cells put in front of 34, 5 short of setup slack
+    before: hold WNS -140.4 ps, 31 endpoints; after: hold WNS +2.9 ps, 0 endpoints, setup WNS -26.8 ps
+
+Global route
+------------
+
+A0's first global route needed 24 of its 30 rounds of overflow repair
+(34 min 26 s at eight threads beside B0; pin access before it 9 min 29 s);
+B0's needed 16 (17 min 3 s). Both ended with no overflow. Layer use on A0:
+M2 47.9%, M3 60.0%, M4 48.0%, M5 51.1%, M6 36.2%, M7 26.8%.
+
+The overflow of the rounds, from the router's reports every fifth round
+(``make congestion-picture``; the heat map itself cannot be written from a
+batch session, ``GUI-0072``), sits in three places on both revisions:
+horizontal overflow at the south edge where the channel between the two
+Q stacks meets the pass-through strip (A0: x 80 to 100 um, y 0 to 20 um),
+along that channel (x 85 to 95 um), and in the north strip west of the
+middle (x 50 to 80 um, y 260 um and up). On A0, round 5 had 141 GCells over
+capacity (overflow 152), round 10 41, round 15 6, round 20 1.
+
+Repair on global-route parasitics (``groute_post.tcl``)::
+
+    A0 before repair:      setup WNS -458.9 ps TNS -89722.8 ps, 1509 setup and 1221 hold endpoints failing, hold WNS -138.9 ps, 96161 instances
+    A0 after repair_design: setup WNS -187.2 ps, 1110 setup and 1162 hold endpoints failing
+    A0 after setup repair: setup WNS -6.8 ps TNS -6.8 ps, 1 setup and 1167 hold endpoints failing, hold WNS -138.9 ps, 96686 instances
+    B0 before repair:      setup WNS -216.8 ps TNS -25874.6 ps, 776 setup and 2018 hold endpoints failing, hold WNS -117.8 ps, 95021 instances
+    B0 after repair_design: setup WNS -406.6 ps, 748 setup and 2026 hold endpoints failing
+    B0 after setup repair: setup WNS -24.5 ps TNS -24.5 ps, 1 setup and 2046 hold endpoints failing, hold WNS -117.8 ps, 95446 instances
+
+Hold repair on global-route parasitics took 40 to 50 minutes on each, at
+about a second an iteration: A0 found 2,026 endpoints under the 10 ps margin
+and ended after 2,430 iterations at TNS -2,732 ps, B0 found 2,830 and ended
+after 3,210 at -2,168 ps. Each stopped (``RSZ-0064``) on an endpoint it
+could not mend (A0 ``core.g_lane[25].lane.final_row[0]`` D, -104.7 ps; B0
+``app_a0.macro/wd_in[18]``, -65.1 ps). The hold chains then found 324 (A0)
+and 144 (B0) endpoints under the 10 ps margin and could lengthen only 2 and
+6 of them: the rest have less than 180 ps of setup slack.
+
+The stall
+---------
+
+Detailed placement of the hold cells moved 17,450 um of cells in all on A0
+(40,192 um on B0, average 0.4 um, at most 58.5 um), and the incremental
+global route that follows then ran on one thread for over an hour on each
+revision without output, in FastRoute's maze rounds
+(``grt::FastRouteCore::mazeRouteMSMD`` under
+``GlobalRouter::updateDirtyRoutes``, read from a stack trace of the running
+A0 process), disabling the clock nets' spacing rule one by one
+(``GRT-0273``). The stage's incremental routes were given no round limit,
+and the global_route command then takes its default of 50 rounds; the
+first route had needed 24 of its 30. The same step was the one that
+stalled B0 in run r3.
+
+Fix, in ``groute_post.tcl``: each incremental route is limited to 5 rounds
+and allowed to end with overflow, which the stage reports; a checkpoint
+``5_1_grt_setup.odb`` is written after setup repair, so that a step after
+it can be restarted without the first route. The cause of the many rounds,
+the three congested places above, is a floorplan matter and is not changed
+by this run.

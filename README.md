@@ -170,14 +170,15 @@ kit or of the flow is copied into the repository.
 | command | what it does |
 |---|---|
 | `make -j 3 --output-sync=target ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through placement for A0, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff REV=a0` | rebuilds a revision to GDS, then runs the sign-off command, the floorplan and layout checks, the scan shift simulation and the four-state check; stage times go to `build/stage_times_REV.txt` |
+| `make signoff` | rebuilds both revisions to GDS, then runs the sign-off command, the floorplan and layout checks, the scan shift simulation and the four-state check; stage times go to `build/stage_times_REV.txt` |
 | `make check-layout` | SLVT share, signal layers and supply pins of a database (`flow/check_layout.tcl`) |
 | `make scan-shift` | scan shift through all 16 chains of a database in Icarus (`tests/scan/`) |
 | `make power-sources REV=a0` | rewrites the feed points of `signoff/sungrebe_REV.toml` from the floorplan |
 | `make four-state` | the four-state reset check in Icarus (`tests/four_state/`) |
 | `make cases` | rewrites `tests/cases` from the model |
-| `make synth floorplan place cts groute route final REV=a0` | one stage of the flow; each stage keeps its database under `build/flow/REV` and is redone only when its inputs change; detailed route stops after 20 passes (`flow/stages/droute.mk`) |
-| `make picture` | redraws `doc/layout_a0.png` from the routed A0 database and `doc/layout_a0_routed.png` from its GDS |
+| `make synth floorplan place cts groute route eco final REV=a0` | one stage of the flow; each stage keeps its database under `build/flow/REV` and is redone only when its inputs change; detailed route stops after 20 passes (`flow/stages/droute.mk`); `eco` repairs timing on the routed database (`flow/eco.tcl`) and, when it fails, passes the routed database on unchanged and leaves `build/flow/REV/eco.failed`, which fails `make signoff` |
+| `make picture REV=a0` | redraws `doc/layout_REV.png` from the routed database and `doc/layout_REV_routed.png` from its GDS |
+| `make congestion-picture REV=a0` | draws where the global router overflowed in its rounds (`doc/congestion_REV.png`) and lists the most congested columns |
 
 The test command is `make -j 3 --output-sync=target ci`, which `.ci/run`
 calls.
