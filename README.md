@@ -93,15 +93,24 @@ Open (rows of `signoff/pending`, figures of run r1):
 - On the reworked design (run r2, A0 at global route): setup -82.4 ps over
   50 endpoints and hold -36.8 ps over 14 with no overflow, but 12,380 hold
   cells (12% of the instances), whose chains mostly end at scan inputs that
-  the stitch joins across clock branches; the ungated registers still
-  arrive 45 to 62 ps after the gated groups; and the Q buffers' read data
-  runs up to 3.7 times its span out of the middle channel. Detailed route
-  started from 56,096 violations and was stopped in its second pass. B0's
-  global route stalled in the incremental route after hold repair.
-  Stitching the chains one clock branch after another (run r4, A0 to the
-  tree, `runs/010-a0-stitch-by-branch.rst`) took the hops between branches
-  from 6,095 to 79 and the hold cells after the tree from 10,755 to 4,482
-  (4.9% of the instances); r4 has not yet been through global route.
+  the stitch joins across clock branches; the Q buffers' read data runs up
+  to 3.7 times its span out of the middle channel. Stitching the chains one
+  clock branch after another (run r4, `runs/010-a0-stitch-by-branch.rst`)
+  took the hops between branches from 6,095 to 79 and the hold cells after
+  the tree from 10,755 to 4,482 (4.9% of the instances).
+- Global route of the reworked design does not yet end in a database that
+  can go to detailed route (runs r5 and r6,
+  `runs/011-a0-b0-groute-stall.rst`): its first route needs 24 rounds of
+  overflow repair on A0 (16 on B0), with the overflow at the south end of
+  the channel between the Q stacks, along that channel and in the north
+  pass-through strip; hold repair on global-route parasitics takes 40 to 50
+  minutes for 2,026 (A0) and 2,830 (B0) endpoints, most of which trace to
+  clock leaves whose wires grow on global-route parasitics (one leaf of 17
+  flops 49 um across: 143 ps); and the incremental route after it either
+  runs on for over an hour (no round limit, r5) or, capped at 5 rounds,
+  leaves the pass-through's north-to-south nets detoured (setup -1,462.9 ps
+  on `write_data_pass.stage_data[1]`, r6). Compact clock leaves on M5 to M7
+  are the change under trial (run r7).
 - A weakness found while building the parity run: a codeword that converges
   but keeps one unsatisfied check row can fall apart in the next iterations
   (one wrong bit at frame 20, about 8,300 by frame 37 in the model with steep
