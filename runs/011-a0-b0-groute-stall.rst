@@ -94,3 +94,92 @@ and allowed to end with overflow, which the stage reports; a checkpoint
 it can be restarted without the first route. The cause of the many rounds,
 the three congested places above, is a floorplan matter and is not changed
 by this run.
+
+Run r6: the capped incremental routes (A0)
+------------------------------------------
+
+Run r6 restarted A0's global-route stage from r5's ``4_cts.odb`` with the
+capped incremental routes and the checkpoint (commit ``03e875a``, the
+stage run by hand in ``build/flow/a0h``, eight threads). Its first route
+and repair repeat r5 to the tenth of a picosecond (first route 2,099 s).
+The capped incremental route after hold repair ended in under eight
+minutes, with congestion left (``GRT-0115``), and then::
+
+    after hold repair: setup WNS -1462.9 ps TNS -50224.2 ps, 434 setup and 66 hold endpoints failing, hold WNS -72.7 ps, 99132 instances
+
+The worst setup paths are the pass-through's stage 1 to stage 2 nets
+(``write_data_pass.stage_data[1]``, ``[4]``, ``[33]``, ``[11]``, ``[0]``:
+-1,462.9 to -737.6 ps), which cross the die from the north strip to the
+south strip through the congested north strip. The setup repair by sizing
+that follows brought the worst to -251.9 ps and ran past the time of this
+record. So capping the rounds ends the stall but leaves routes that timing
+cannot take: the congestion in the north strip and at the south end of the
+middle channel has to be removed at its cause, in the floorplan, before
+hold repair can legalize its cells there.
+
+What the hold endpoints at global route are
+--------------------------------------------
+
+Read from r6's checkpoint (after setup repair, before hold repair; hold at
+the fast corner, 1,167 endpoints below 0 ps, grouped by pin and by the units
+of startpoint and endpoint)::
+
+    D       wd_in_data port  -> write_data_pass   288   worst  -92.1 ps
+    D       core             -> core              167         -106.7
+    wd_in   core             -> cm_a (SRAM)       163          -35.9
+    wd_in   core             -> cm_v (SRAM)       141          -39.6
+    D       loader           -> loader            140          -70.4
+    D       ring_node        -> loader             88          -19.0
+    SI      core             -> core               63          -95.1
+    wd_in   core             -> app_a1 (SRAM)      30          -31.0
+    SI      ring_node        -> ring_node          28         -138.9
+    others                                         59
+
+The worst core-to-core endpoint, ``core.g_lane[25].lane.final_row[0]``,
+is clocked through ``clknet_3_0__leaf__076392_``, one leaf net of a lane
+enable gate's branch: 17 flops from x 40.2 to 89.2 um and y 210.2 to
+244.8 um, whose global-route guides reach from y 172.1 to 265.6 um. Its
+wire takes 143 ps from the leaf buffer to the farthest flops on
+global-route parasitics at the slow corner; 455 clock pins have over 40 ps
+of wire. The tree's default leaf of up to 50 um across is the cause; the
+pass-through's input hold (288 endpoints) comes from the same strip's
+clock arrivals (port register group mean 731.7 ps on global-route
+parasitics against 703.6 ps on placement estimates in the same database).
+
+Run r7: compact clock leaves on M5 to M7 (A0)
+---------------------------------------------
+
+Run r7 is A0 from r5's ``3_place.odb`` through the tree and global route
+(``build/flow/a0x``, eight threads) with leaves held to 20 um and 16 sinks
+and clock nets routed on M5 to M7 (commit ``03e875a``). Against r5::
+
+                                       r5          r7
+    tree setup WNS (endpoints)     -19.7 (72)   -4.3 (13)
+    tree hold WNS (endpoints)     -140.4 (31)  -138.2 (45, ring clock)
+    first route, rounds              24          17
+    first route, time              2,066 s     1,654 s
+    overflow, round 5               152          312
+    before repair, setup WNS       -458.9      -244.5 ps
+    before repair, hold endpoints  1,221        1,134
+    after repair_design, setup     -187.2      -253.9 ps
+    after setup repair, setup       -6.8 (1)    -28.6 ps (1)
+    after setup repair, hold ends  1,167        1,171
+    clock pins with over 40 ps
+      of wire (GR parasitics, SS)    455          252
+
+The compact leaves halved the clock pins with long wires and shortened the
+first route by seven rounds, but the worst leaf is unchanged
+(``clknet_3_0__leaf__076392_``, now 152 ps): it is not a cluster of the
+sink clustering but the last level of a lane enable gate's branch, whose
+17 flops lie 49 um apart, and the hold endpoints at global route stayed at
+about 1,170. r7's hold repair was still running when this record was
+written; its later steps are not recorded here.
+
+Not run: detailed route of any of these databases, the ECO stage (still
+untested), sign-off. Next, from these findings: relieve the north strip and
+the south end of the middle channel (the pass-through flops fixed across
+the strip's full width, the stage 1 to stage 2 nets that cross the die, the
+channel's mouth), keep each gated branch's flops within one leaf's reach,
+and repair hold at the tree with a margin that covers the growth of the
+clock wires at global route, so that the hold repair at global route is
+small.

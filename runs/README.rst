@@ -148,3 +148,51 @@ working build at the same commit.
      - 90,981
      - 12,624
      - ``010-a0-stitch-by-branch.rst``
+   * - r5
+     - ``83ce0c4`` with the stage's hook of ``707e024``
+     - a0
+     - global route, hold repair (incremental route stopped after 1 h 44 min)
+     - -6.8 (after setup repair)
+     - -6.8
+     - -138.9
+     - 0 (first route)
+     -
+     - 96,686
+     -
+     - ``011-a0-b0-groute-stall.rst``
+   * - r5
+     - ``83ce0c4`` with the stage's hook of ``707e024``
+     - b0
+     - global route, hold repair (incremental route stopped after 1 h 22 min)
+     - -24.5 (after setup repair)
+     - -24.5
+     - -117.8
+     - 0 (first route)
+     -
+     - 95,446
+     -
+     - ``011-a0-b0-groute-stall.rst``
+   * - r6
+     - ``03e875a``
+     - a0
+     - global route with capped incremental routes
+     - -1,462.9 (after hold repair)
+     - -50,224
+     - -72.7
+     - left by the capped route
+     -
+     - 99,132
+     -
+     - ``011-a0-b0-groute-stall.rst``
+   * - r7
+     - ``03e875a``
+     - a0
+     - tree and global route, compact clock leaves on M5 to M7
+     - -244.5 (before repair)
+     - -40,560
+     - -134.6
+     - 0 (first route)
+     -
+     - 95,709
+     -
+     - ``011-a0-b0-groute-stall.rst``
