@@ -110,7 +110,11 @@ Open (rows of `signoff/pending`, figures of run r1):
   runs on for over an hour (no round limit, r5) or, capped at 5 rounds,
   leaves the pass-through's north-to-south nets detoured (setup -1,462.9 ps
   on `write_data_pass.stage_data[1]`, r6). Compact clock leaves on M5 to M7
-  are the change under trial (run r7).
+  (run r7) cut the first route to 17 rounds and the clock pins with over
+  40 ps of wire from 455 to 252, but left the hold endpoints at about 1,170.
+  The reworked design has therefore not been detailed-routed, the ECO stage
+  (`flow/eco.tcl`) has not yet run, and no sign-off run exists of it; the
+  figures of r1 below describe the earlier design.
 - A weakness found while building the parity run: a codeword that converges
   but keeps one unsatisfied check row can fall apart in the next iterations
   (one wrong bit at frame 20, about 8,300 by frame 37 in the model with steep
