@@ -15,11 +15,13 @@ across a hierarchy is needed.
 
 ## Status
 
-The block is not signed off. Revision A0 is routed to GDS from committed
-files, and the sign-off command has been run on it in full; its verdict is
-SIGNOFF FAIL, and every failing item is a row of `signoff/pending`. What
-stands, as of the commit that added `runs/008-a0-first-signoff.rst` and the
-run records named below:
+The block is not signed off. The earlier design (run r1) was routed to GDS
+from committed files and the sign-off command was run on it in full; its
+verdict is SIGNOFF FAIL, and every failing item is a row of
+`signoff/pending`. The reworked design has reached global route on both
+revisions (runs r2 to r7) but not detailed route. What stands, as of the
+commit that added `runs/011-a0-b0-groute-stall.rst` and the run records
+named below:
 
 - Since run r1 the RTL, the floorplan and the flow have changed to remove
   the causes that r1 showed (commits `57f09be` to `71dd3bf`): each group of
