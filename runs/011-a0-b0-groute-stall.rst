@@ -107,15 +107,19 @@ minutes, with congestion left (``GRT-0115``), and then::
 
     after hold repair: setup WNS -1462.9 ps TNS -50224.2 ps, 434 setup and 66 hold endpoints failing, hold WNS -72.7 ps, 99132 instances
 
-The worst setup paths are the pass-through's stage 1 to stage 2 nets
+The worst setup endpoints are the pass-through's stage 1 flops
 (``write_data_pass.stage_data[1]``, ``[4]``, ``[33]``, ``[11]``, ``[0]``:
--1,462.9 to -737.6 ps), which cross the die from the north strip to the
-south strip through the congested north strip. The setup repair by sizing
-that follows brought the worst to -251.9 ps and ran past the time of this
-record. So capping the rounds ends the stall but leaves routes that timing
-cannot take: the congestion in the north strip and at the south end of the
-middle channel has to be removed at its cause, in the floorplan, before
-hold repair can legalize its cells there.
+-1,462.9 to -737.6 ps) in the north strip. The setup repair by sizing that
+followed brought the worst to -591.4 ps (134 setup and 100 hold endpoints
+failing, hold -75.1 ps; the stage took 9,105 s in all, its hook 6,497 s).
+The worst path read on the stage's result with global-route parasitics
+(``wd_in_data[1]`` to ``stage_data[1]`` D, slack -251.9 ps there) runs
+through three hold buffers and the input buffer, two of whose wires take
+240 and 336 ps (48.7 and 53.7 fF): hold repair put delay on the 288
+pass-through inputs (the largest class below), the strip had no room for
+those cells, and detailed placement, with the flow's reach, moved them far
+from the flops. So capping the rounds ends the stall, and the setup it
+costs comes from the hold cells that the north strip cannot hold.
 
 What the hold endpoints at global route are
 --------------------------------------------
@@ -173,13 +177,17 @@ first route by seven rounds, but the worst leaf is unchanged
 sink clustering but the last level of a lane enable gate's branch, whose
 17 flops lie 49 um apart, and the hold endpoints at global route stayed at
 about 1,170. r7's hold repair was still running when this record was
-written; its later steps are not recorded here.
+written. Its hold step ended with setup -826.0 ps over 1,168 endpoints
+(hold -48.3 ps, 44), the worst again at the pass-through's stage 1 flops
+(``stage_data[12]``, ``[57]``, ``[41]``); its port registers arrive from
+653.2 to 821.4 ps (mean 701.5) on global-route parasitics, so the strip's
+input hold is still there to repair.
 
 Not run: detailed route of any of these databases, the ECO stage (still
-untested), sign-off. Next, from these findings: relieve the north strip and
-the south end of the middle channel (the pass-through flops fixed across
-the strip's full width, the stage 1 to stage 2 nets that cross the die, the
-channel's mouth), keep each gated branch's flops within one leaf's reach,
+untested), sign-off. Next, from these findings: clock the pass-through's
+stage 1 flops early and evenly enough on routed wires that their inputs need
+no hold cells, leave room beside them for what they still need, relieve the
+south end of the middle channel, keep each gated branch's flops within one leaf's reach,
 and repair hold at the tree with a margin that covers the growth of the
 clock wires at global route, so that the hold repair at global route is
 small.

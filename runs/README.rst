@@ -175,10 +175,10 @@ working build at the same commit.
    * - r6
      - ``03e875a``
      - a0
-     - global route with capped incremental routes
-     - -1,462.9 (after hold repair)
-     - -50,224
-     - -72.7
+     - global route with capped incremental routes (stage ended, 9,105 s)
+     - -591.4 (end of stage; -1,462.9 after hold repair)
+     - -10,699
+     - -75.1
      - left by the capped route
      -
      - 99,132
@@ -187,12 +187,12 @@ working build at the same commit.
    * - r7
      - ``03e875a``
      - a0
-     - tree and global route, compact clock leaves on M5 to M7
-     - -244.5 (before repair)
-     - -40,560
-     - -134.6
+     - tree and global route, compact clock leaves on M5 to M7, to the hold step
+     - -826.0 (after hold repair; -244.5 before repair)
+     - -95,380
+     - -48.3
      - 0 (first route)
      -
-     - 95,709
+     - 98,453
      -
      - ``011-a0-b0-groute-stall.rst``
