@@ -110,8 +110,11 @@ Open (rows of `signoff/pending`, figures of run r1):
   clock leaves whose wires grow on global-route parasitics (one leaf of 17
   flops 49 um across: 143 ps); and the incremental route after it either
   runs on for over an hour (no round limit, r5) or, capped at 5 rounds,
-  leaves the pass-through's north-to-south nets detoured (setup -1,462.9 ps
-  on `write_data_pass.stage_data[1]`, r6). Compact clock leaves on M5 to M7
+  ends in minutes (r6). Either way setup is lost at the pass-through's
+  stage 1 flops (-1,462.9 ps after the hold step, -591.4 ps at the end of
+  the stage in r6): hold repair puts delay cells on their 288 inputs, whose
+  clock arrives late on global-route parasitics, and the full north strip
+  leaves them no room, so they are placed far away. Compact clock leaves on M5 to M7
   (run r7) cut the first route to 17 rounds and the clock pins with over
   40 ps of wire from 455 to 252, but left the hold endpoints at about 1,170.
   The reworked design has therefore not been detailed-routed, the ECO stage
