@@ -191,3 +191,16 @@ south end of the middle channel, keep each gated branch's flops within one leaf'
 and repair hold at the tree with a margin that covers the growth of the
 clock wires at global route, so that the hold repair at global route is
 small.
+
+Detailed route probe (r6)
+-------------------------
+
+To measure the router on the reworked design, detailed route started from
+r6's ``5_1_grt.odb`` (setup -591.4 ps, so not a candidate for sign-off) at
+twelve threads (``do-5_2_route`` with the flow's 20-pass limit, in
+``build/flow/a0h``). Its first pass ended after 48 min 6 s with 46,546
+violations (run r2: 56,096 at fourteen threads; run r1: 41,288), and the
+process held up to 35.2 GB (resident size sampled every 30 s). It was
+stopped there, with the session's time, so no routed database exists. At
+this size two detailed routes cannot run side by side on the machine's
+48 GiB, which the both-revision run time has to allow for.

@@ -117,7 +117,10 @@ Open (rows of `signoff/pending`, figures of run r1):
   leaves them no room, so they are placed far away. Compact clock leaves on M5 to M7
   (run r7) cut the first route to 17 rounds and the clock pins with over
   40 ps of wire from 455 to 252, but left the hold endpoints at about 1,170.
-  The reworked design has therefore not been detailed-routed, the ECO stage
+  A probe of detailed route on r6's database ended its first pass with
+  46,546 violations after 48 minutes at twelve threads, in up to 35.2 GB,
+  and was stopped. The reworked design has therefore not been
+  detailed-routed to the end, the ECO stage
   (`flow/eco.tcl`) has not yet run, and no sign-off run exists of it; the
   figures of r1 below describe the earlier design.
 - A weakness found while building the parity run: a codeword that converges
