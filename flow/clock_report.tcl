@@ -67,11 +67,16 @@ proc clock_arrivals {clock_name} {
 }
 
 # Flops that meet a port through buffers and inverters alone
-proc port_registers {} {
+# Registers on port paths: direction both, input (captures from an input
+# port) or output (launches to an output port).
+proc port_registers {{direction both}} {
   set registers {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {$direction ne "both" && ![string equal -nocase $direction [$bterm getIoType]]} {
       continue
     }
     set nets [list $net]

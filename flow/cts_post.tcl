@@ -70,11 +70,22 @@ detailed_placement
 # a hold delay at every input, which the north and south strips have no room
 # for. Each ungated clock buffer or clock gate whose flops are mostly port
 # registers is moved to an earlier tap, so that its flops arrive about 10 ps
-# ahead of the mean. A second pass corrects the wire estimate of the first.
+# ahead of the mean. A bank that only captures from input ports (the
+# pass-through's stage 1 among them) is led by 25 ps, since its inputs' hold
+# budget of 0 counts from the mean too, and in run r7 global-route clock wires
+# made the north strip's registers up to 120 ps later than the tree's
+# estimate. Sign-off allows 46.85 ps from the mean, which the lead and the
+# bank's own spread must stay inside; the inputs' setup budget (937 - 420 ps)
+# pays for it. A second pass corrects the wire estimate of the first.
 set port_lead 10.0
+set input_port_lead 25.0
 set ports [dict create]
 foreach name [port_registers] {
   dict set ports $name 1
+}
+set output_ports [dict create]
+foreach name [port_registers output] {
+  dict set output_ports $name 1
 }
 for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
@@ -108,17 +119,22 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     set sinks [clock_sinks $inst]
     set port_count 0
+    set output_count 0
     set arrivals {}
     foreach sink $sinks {
       if {[dict exists $ports [$sink getName]]} {
         incr port_count
+      }
+      if {[dict exists $output_ports [$sink getName]]} {
+        incr output_count
       }
       lappend arrivals [get_property [get_pins [$sink getName]/CLK] arrival_max_rise]
     }
     if {[llength $sinks] < 4 || 2 * $port_count < [llength $sinks]} {
       continue
     }
-    set shift [expr {[lindex [summary $arrivals] 1] - ($flop_mean - $port_lead)}]
+    set lead [expr {$output_count == 0 ? $input_port_lead : $port_lead}]
+    set shift [expr {[lindex [summary $arrivals] 1] - ($flop_mean - $lead)}]
     if {$shift < 15.0} {
       continue
     }
@@ -148,6 +164,85 @@ for {set pass 0} {$pass < 2} {incr pass} {
   puts "cts_post: pass $pass moved $moved port register clock drivers"
 }
 
+# Single port registers outside the window
+# A port register that shares a leaf with core flops is not moved with a bank:
+# in run r8's first tree the pass-through's stage_valid arrived 76 ps and
+# unload's dec_tlast 73 ps after the mean, against sign-off's 46.85. Each
+# core_clk port register more than 30 ps from the mean is moved to the leaf
+# net, behind the same clock gates, whose driver's arrival plus 0.35 ps/um of
+# wire comes closest to its target (15 ps ahead of the mean for one that only
+# captures from inputs, the mean for the rest), with nearby leaves preferred
+# at 0.1 ps/um.
+estimate_parasitics -placement
+set flop_mean [lindex [clock_arrivals core_clk] 1]
+set input_ports [dict create]
+foreach name [port_registers input] {
+  dict set input_ports $name 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set drives_flops 0
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+      set drives_flops 1
+      break
+    }
+  }
+  if {!$drives_flops} {
+    continue
+  }
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  lappend leaves [list $net $arrival {*}[$inst getLocation] [gating_cells [$inst findITerm A]]]
+}
+set moved 0
+foreach name [dict keys $ports] {
+  set inst [$block findInst $name]
+  set pin [get_pins -quiet $name/CLK]
+  if {$inst eq "NULL" || $pin eq ""} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 || [get_property [lindex $clocks 0] name] ne "core_clk"} {
+    continue
+  }
+  set offset [expr {[get_property $pin arrival_max_rise] - $flop_mean}]
+  if {abs($offset) <= 30.0} {
+    continue
+  }
+  set target [expr {$flop_mean - ([dict exists $input_ports $name] && ![dict exists $output_ports $name] ? 15.0 : 0.0)}]
+  set clock_iterm [$inst findITerm CLK]
+  set gates [gating_cells $clock_iterm]
+  lassign [$inst getLocation] inst_x inst_y
+  set best_cost 1e9
+  set best_net NULL
+  foreach leaf $leaves {
+    lassign $leaf net arrival x y leaf_gates
+    if {$leaf_gates ne $gates} {
+      continue
+    }
+    set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
+    set cost [expr {abs($arrival + 0.35 * $distance - $target) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_net $net
+    }
+  }
+  if {$best_net ne "NULL" && $best_net ne [$clock_iterm getNet]} {
+    puts [format "cts_post: %s at %+.1f ps from the mean moved to %s" $name $offset [$best_net getName]]
+    $clock_iterm disconnect
+    $clock_iterm connect $best_net
+    incr moved
+  }
+}
+puts "cts_post: $moved single port registers moved"
+
 # Port budgets after the tree
 # The SDC counts port delays from the registers' mean clock arrival, which exists only
 # now, so it is read again before timing repair.
@@ -164,7 +259,20 @@ report_sram_hold "before repair"
 # otherwise take about 20 buffers a path.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
+# Hold is repaired here with a wider margin than at the later stages, so that
+# the delay cells come before the first global route, which routes them with
+# its full overflow rounds. In run r7, 1,171 hold endpoints failed on
+# global-route parasitics after the tree's repair at 10 ps: 410 by less than
+# 10 ps, 281 by 10 to 20, 237 by 20 to 30 and 243 by more; the delay cells
+# that the global-route stage then added were routed by capped incremental
+# routes in crowded places and cost 826 ps of setup.
+set stage_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(SUNGREBE_CTS_HOLD_MARGIN)
 repair_timing_helper
+# Delay-cell chains where the repair stops short (the ring clock's paths)
+source flow/hold_chains.tcl
+hold_chains cts_post $::env(SUNGREBE_CTS_HOLD_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $stage_hold_margin
 
 # Legalization with the reach of dpl_reach.tcl
 if {[catch {detailed_placement} message]} {

@@ -138,7 +138,8 @@ dict for {net_name pins} [net_signatures $block] {
   incr changed
 }
 puts "$name: $changed nets to route"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
+log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
 
 if {$changed > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt -verbose 1]

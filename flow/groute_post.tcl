@@ -31,31 +31,20 @@ estimate_parasitics -global_routing
 report_repair "after repair_design"
 
 repair_timing -setup -setup_margin 0 -verbose
-report_repair "after setup repair"
-# A checkpoint, so that a later step that stalls can be restarted from here
-write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
-
-# Hold
-# Hold cells are capped at 3% of the instances: in run c1 hold repair at this
-# stage ran on for 20 minutes on a single scan path behind a clock gate.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3 -verbose
-# Delay-cell chains where the repair stops short (the ring clock's paths)
-source flow/hold_chains.tcl
-hold_chains groute_post $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
-report_repair "after hold repair"
-report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/groute_post_after_hold.rpt
+report_repair "after setup repair"
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/groute_post_setup.rpt
 
-# Setup after the hold step
-# The hold cells' legalization and the incremental route moved setup from
-# 0 to -158.9 ps in run r2, so setup is repaired once more on the new routes,
-# by sizing and Vt only, which adds no cell that the router must place.
-repair_timing -setup -setup_margin 0 -sequence sizeup,vt_swap -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_recovery.rpt
-estimate_parasitics -global_routing
-report_repair "after setup recovery"
+# Hold
+# No delay cells are added at this stage. The tree's repair works to a wider
+# margin (SUNGREBE_CTS_HOLD_MARGIN) so that its cells are in the first global
+# route, and what remains is repaired by the ECO stage on extracted
+# parasitics. In runs r6 and r7 the hold cells added here (about 2,500) could
+# only be routed by capped incremental routes in the crowded north strip and
+# channels, and setup fell from -6.8 to -1,462.9 ps (r6) and from -28.6 to
+# -826.0 ps (r7); an uncapped incremental route ran 1 h 44 min (r5).
+report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format end \
+  > $::env(REPORTS_DIR)/groute_post_hold.rpt

@@ -8,8 +8,13 @@
 # as many as its hold slack needs at about 35 ps a cell (fast corner), and never
 # more than its setup slack pays for at about 130 ps a cell (slow corner), with
 # 50 ps kept back. The caller legalizes the new cells.
+# Only endpoints on flops with at least setup_floor of setup slack get a chain.
+# In run r8's first tree, chains at the SRAMs' data inputs (about 200 ps of
+# setup slack) were legalized away from the macro edge, and one HB4 then drove
+# 19 fF at 341 ps of slew: setup -179 ps at cm_a's wd_in[62]. Such endpoints
+# are left to repair_timing and the ECO stage.
 
-proc hold_chains {label {margin 10.0} {fast_step 35.0} {slow_step 130.0} {setup_keep 50.0}} {
+proc hold_chains {label {margin 10.0} {fast_step 35.0} {slow_step 130.0} {setup_keep 50.0} {setup_floor 500.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master HB4xp67_ASAP7_75t_R
@@ -18,6 +23,7 @@ proc hold_chains {label {margin 10.0} {fast_step 35.0} {slow_step 130.0} {setup_
   set endpoints 0
   set cells 0
   set short 0
+  set skipped 0
   global hold_chain_index
   if {![info exists hold_chain_index]} {
     set hold_chain_index 0
@@ -35,6 +41,11 @@ proc hold_chains {label {margin 10.0} {fast_step 35.0} {slow_step 130.0} {setup_
   foreach end $ends {
     lassign $end pin_name hold_slack
     set setup_slack [get_property [sta::find_pin $pin_name] slack_max]
+    set inst [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getInst]
+    if {[[$inst getMaster] isBlock] || $setup_slack < $setup_floor} {
+      incr skipped
+      continue
+    }
     set need [expr {int(ceil(($margin - $hold_slack) / $fast_step))}]
     set afford [expr {int(floor(($setup_slack - $setup_keep) / $slow_step))}]
     set count [expr {min($need, $afford, 12)}]
@@ -44,7 +55,6 @@ proc hold_chains {label {margin 10.0} {fast_step 35.0} {slow_step 130.0} {setup_
     if {$count <= 0} {
       continue
     }
-    set inst [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getInst]
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       incr hold_chain_index
@@ -55,7 +65,7 @@ proc hold_chains {label {margin 10.0} {fast_step 35.0} {slow_step 130.0} {setup_
     incr endpoints
     incr cells $count
   }
-  puts [format "hold_chains %s: %d failing hold endpoints, %d cells put in front of %d, %d short of setup slack" \
-    $label [llength $ends] $cells $endpoints $short]
+  puts [format "hold_chains %s: %d failing hold endpoints, %d left (macro or under %.0f ps of setup slack), %d cells put in front of %d, %d short of setup slack" \
+    $label [llength $ends] $skipped $setup_floor $cells $endpoints $short]
   return $cells
 }

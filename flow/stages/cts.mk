@@ -5,6 +5,8 @@ export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# The tree's own hold repair (cts_post.tcl) works to 30 ps.
+export SUNGREBE_CTS_HOLD_MARGIN = 30
 export SKIP_LAST_GASP = 1
 # The tree builder balances gated branches against the free tree only when
 # asked: in run r1 the lane gates' branches arrived up to 141 ps before the
