@@ -115,7 +115,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum
 # Global route, with repair on its parasitics
 $(FLOW_STAMPS)/groute.sum: $(FLOW_STAMPS)/cts.done FORCE
 	$(call flow_digest,$(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/stages/route.mk \
-		flow/fastroute.tcl flow/groute_pre.tcl flow/groute_post.tcl flow/dpl_reach.tcl)
+		flow/fastroute.tcl flow/groute_pre.tcl flow/groute_post.tcl flow/groute_final.tcl flow/dpl_reach.tcl)
 
 $(FLOW_STAMPS)/groute.done: $(FLOW_STAMPS)/groute.sum
 	$(ORFS_ROUTE) do-5_1_grt

@@ -48,3 +48,5 @@ report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_D
 # -826.0 ps (r7); an uncapped incremental route ran 1 h 44 min (r5).
 report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format end \
   > $::env(REPORTS_DIR)/groute_post_hold.rpt
+
+source flow/groute_final.tcl

@@ -1,0 +1,84 @@
+Hold at the tree, no delay cells at global route, and a full route of the repaired netlist
+==========================================================================================
+
+Run r8 took A0 and B0 from their placed databases (the same as runs r4 to
+r7) through the tree and global route at commit ``29948a0``, with these
+changes, each from a finding of record 011:
+
+- The tree's hold repair works to 30 ps (``SUNGREBE_CTS_HOLD_MARGIN``)
+  instead of 10, so that its delay cells are placed before the first global
+  route and routed by it with its full overflow rounds. On r7's global-route
+  parasitics, 1,171 hold endpoints failed after the tree's repair at 10 ps:
+  410 by less than 10 ps, 281 by 10 to 20, 237 by 20 to 30 and 243 by more
+  (``wd_in`` to the pass-through 250, lane to lane 246, lane to ``cm_a`` 167,
+  loader 145, core to ``app_a0`` 101, ring to loader 59).
+- The global-route stage adds no delay cells. The ~2,500 that it added in r6
+  and r7 were routed by capped incremental routes in crowded places and cost
+  826 ps of setup (r7; 1,462.9 ps in r6). Hold that remains after the tree is
+  the ECO stage's, on extracted parasitics.
+- ``flow/hold_chains.tcl`` runs at the tree too, and skips macro pins and
+  endpoints under 500 ps of setup slack. Its first version in this run put a
+  chain in front of ``cm_a``'s ``wd_in[62]``; detailed placement moved the
+  chain off the macro edge and one HB4 then drove 19.4 fF at 341 ps of slew
+  (setup -179.0 ps after the tree). That tree was stopped and the run
+  restarted with the skip.
+- Port register banks that only capture from inputs lead the register mean
+  by 25 ps instead of 10, and single port registers more than 30 ps from the
+  mean move to the leaf behind the same clock gates that best meets their
+  target. In the first tree of this run ``stage_valid`` was at +59.8 ps and
+  ``dec_tlast`` at +99.6 ps (sign-off allows 46.85). A0 moved 5 registers,
+  B0 268.
+
+The tree
+--------
+
+==========================================  ===========  ===========
+after the tree (placement parasitics)       A0           B0
+==========================================  ===========  ===========
+setup WNS / failing endpoints               -15.7 / 45   -52.7 / 185
+hold WNS / failing endpoints (margin 0)     -66.2 / 21   -17.0 / 15
+hold chains: cells / endpoints              608 / 219    649 / 243
+endpoints left to the ECO by hold_chains    108          255
+port registers, earliest to latest (ps)     631.7-724.3  632.9-743.9
+stage time                                  759 s        798 s (hook)
+==========================================  ===========  ===========
+
+SRAM input hold after the repair: 0 of 2,703 pins failing on A0 (worst
++25.7 ps).
+
+Global route, A0
+----------------
+
+The first route ran 20 overflow rounds (r7: 17) and ended with no overflow
+in 1,936 s, after 508 s of pin access. Layer use: M2 47.8%, M3 59.3%, M4
+46.8%, M5 49.2%, M6 37.7%, M7 28.0%.
+
+==========================================  =======================================
+step                                        A0 (global-route parasitics)
+==========================================  =======================================
+before repair                               setup -439.7 ps (1,043), hold 697 endpoints, worst -99.3 ps, 106,512 cells
+after repair_design and its capped route    setup -614.0 ps (1,266), hold 708, 106,829 cells
+end of setup repair (its own log)           setup -220.3 ps (54 endpoints), at ``cm_v`` ``wd_in[136]``
+after the capped route of its changes       setup -660.5 ps (420), hold 751, worst -111.6 ps, 107,001 cells
+==========================================  =======================================
+
+The hold endpoints on global-route parasitics fell from 1,171 (r7) to 697,
+at 10,800 more cells than r7 (106,512 against 95,709) before any repair of
+this stage.
+
+The setup loss after the repair is the capped incremental route again. The
+first route had no overflow; each incremental route of the repaired nets
+(five rounds, congestion allowed) ended with ``GRT-0115``, and the router's
+detours took setup from -220.3 ps at the end of the repair to -660.5 ps,
+worst on the lanes' ``q_read`` inputs (``core.g_lane[10].lane.q_read[4]``).
+The remedy written for this run is ``flow/groute_final.tcl``: the repaired
+netlist is routed again in full, with the first route's 30 rounds, and timed
+on those guides.
+
+The worst path that setup repair could not move, ``cm_v``'s ``wd_in[136]``
+from ``core.schedule.cm_write_rows[2]``: the SRAM's clock tap arrives at
+575 ps (slow, placement parasitics) against 769 ps at the launching schedule
+register, since the tap is chosen 50 ps ahead of the mean of all 1,174 flops
+that feed the macro and the ungated registers of the schedule arrive later
+than the gated lane registers (ungated mean 702.6 ps, lane read gate 656.0,
+lane write gate 668.3). Its fast-corner hold has 92 ps to spare.
