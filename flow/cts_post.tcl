@@ -172,7 +172,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # net, behind the same clock gates, whose driver's arrival plus 0.35 ps/um of
 # wire comes closest to its target (15 ps ahead of the mean for one that only
 # captures from inputs, the mean for the rest), with nearby leaves preferred
-# at 0.1 ps/um.
+# at 0.1 ps/um. A leaf takes at most two moved registers and lies within
+# 20 um (the tree's leaf diameter): in run r8 B0 moved 262 of the
+# pass-through's stage 1 flops, up to 61 onto one leaf, and the north-west
+# strip then overflowed through 90 rounds of global route. Below the mean,
+# where the input banks are led, a register counts as outside only beyond
+# -45 ps.
 estimate_parasitics -placement
 set flop_mean [lindex [clock_arrivals core_clk] 1]
 set input_ports [dict create]
@@ -202,6 +207,7 @@ foreach inst [$block getInsts] {
   lappend leaves [list $net $arrival {*}[$inst getLocation] [gating_cells [$inst findITerm A]]]
 }
 set moved 0
+set leaf_moves [dict create]
 foreach name [dict keys $ports] {
   set inst [$block findInst $name]
   set pin [get_pins -quiet $name/CLK]
@@ -213,7 +219,7 @@ foreach name [dict keys $ports] {
     continue
   }
   set offset [expr {[get_property $pin arrival_max_rise] - $flop_mean}]
-  if {abs($offset) <= 30.0} {
+  if {$offset <= 30.0 && $offset >= -45.0} {
     continue
   }
   set target [expr {$flop_mean - ([dict exists $input_ports $name] && ![dict exists $output_ports $name] ? 15.0 : 0.0)}]
@@ -228,6 +234,9 @@ foreach name [dict keys $ports] {
       continue
     }
     set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
+    if {$distance > 20.0 || ([dict exists $leaf_moves $net] && [dict get $leaf_moves $net] >= 2)} {
+      continue
+    }
     set cost [expr {abs($arrival + 0.35 * $distance - $target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -235,6 +244,7 @@ foreach name [dict keys $ports] {
     }
   }
   if {$best_net ne "NULL" && $best_net ne [$clock_iterm getNet]} {
+    dict incr leaf_moves $best_net
     puts [format "cts_post: %s at %+.1f ps from the mean moved to %s" $name $offset [$best_net getName]]
     $clock_iterm disconnect
     $clock_iterm connect $best_net

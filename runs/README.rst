@@ -196,3 +196,27 @@ working build at the same commit.
      - 98,453
      -
      - ``011-a0-b0-groute-stall.rst``
+   * - r8
+     - ``29948a0``
+     - a0
+     - tree with hold to 30 ps, global route without delay cells (capped incremental routes)
+     - -660.5 (end of stage; -220.3 at the end of setup repair)
+     - -33,612
+     - -111.6
+     - 0 (first route)
+     -
+     - 107,001
+     -
+     - ``012-a0-b0-hold-at-the-tree.rst``
+   * - r8
+     - ``505778b``
+     - a0
+     - the same, routed again in full after the repairs (``flow/groute_final.tcl``)
+     - -230.4
+     - -7,911
+     - -136.7
+     - 0
+     -
+     - 107,001
+     -
+     - ``012-a0-b0-hold-at-the-tree.rst``
