@@ -426,7 +426,18 @@ foreach {pattern y0 y1} [list \
     }
   }
   set flops [port_flops $block $pattern]
-  set pitch [expr {3 * [$flop_master getWidth]}]
+  # The flops spread over the strip's whole B0 width, up to six flop widths
+  # apart, so that each keeps room beside it for its port buffer and delay
+  # cells. At one flop in every third width (runs r1 to r8) they filled the
+  # west half only, and in run r8 the tree's delay cells on the wd_in inputs
+  # took that half of the north strip to about 96%, where B0's global route
+  # could not clear its overflow. Two microns at the east end are left for the
+  # taps that a flop steps over.
+  set columns [expr {([llength $flops] + [llength $strip_rows] - 1) / [llength $strip_rows]}]
+  set span [expr {$core_x1_b0 - [[[lindex $strip_rows 0] getBBox] xMin] - $widest - 2 * $dbu}]
+  set pitch [expr {min(6 * [$flop_master getWidth], ($span / max($columns - 1, 1)) / $site_width * $site_width)}]
+  set pitch [expr {max($pitch, 3 * [$flop_master getWidth])}]
+  puts "floorplan: $pattern flops in [llength $strip_rows] rows of $columns, [um $pitch] um apart"
   set index 0
   foreach flop $flops {
     set row [lindex $strip_rows [expr {$index % [llength $strip_rows]}]]

@@ -82,3 +82,28 @@ register, since the tap is chosen 50 ps ahead of the mean of all 1,174 flops
 that feed the macro and the ungated registers of the schedule arrive later
 than the gated lane registers (ungated mean 702.6 ps, lane read gate 656.0,
 lane write gate 668.3). Its fast-corner hold has 92 ps to spare.
+
+Global route, B0
+----------------
+
+B0's first route did not converge. After 30 rounds the router took the
+non-default rule off a clock net (``GRT-0273``) and began another 30, and
+again; the overflow stayed between 170 and 200, nearly all of it in the
+north-west corner of the pass-through strip (x 0 to 40 um, y 240 to 268 um:
+about 130 of 172 at round 15 of the third cycle). The first attempt of this
+run had moved 262 of the stage 1 flops one by one onto a few leaves (up to
+61 on one); the limit on those moves (20 um, two a leaf) took that to 4, and
+the second attempt overflowed in the same place all the same. It was
+stopped after 2 h 10 min of routing so that A0's detailed route kept the
+memory.
+
+The cause is the fill of the strip's west end. In x 0 to 40 um of the north
+strip (3.78 um high, 151 um2) the tree's database holds 68.7 um2 of HB4
+delay cells on B0 (62.5 on A0), 51.0 um2 of stage 1 flops and 15 um2 of port
+and placement buffers: about 96% of the area on both revisions, with the
+``wd_in`` pins above it. The tree's hold repair at 30 ps puts about two HB4
+on each ``wd_in`` input even with the stage 1 bank led by 25 ps. A0's router
+found its way round it, B0's did not. The next run spreads the stage 1 (and
+stage 2) flops over the whole strip instead of its west half, so that the
+delay cells find room beside their flop and the longer input wires carry
+some of the hold delay themselves.

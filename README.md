@@ -18,11 +18,22 @@ across a hierarchy is needed.
 The block is not signed off. The earlier design (run r1) was routed to GDS
 from committed files and the sign-off command was run on it in full; its
 verdict is SIGNOFF FAIL, and every failing item is a row of
-`signoff/pending`. The reworked design has reached global route on both
-revisions (runs r2 to r7) but not detailed route. What stands, as of the
-commit that added `runs/011-a0-b0-groute-stall.rst` and the run records
-named below:
+`signoff/pending`. The reworked design reached detailed route on A0 in run
+r8 (`runs/012-a0-b0-hold-at-the-tree.rst`, flow of commit `505778b`); B0 has
+not yet passed global route. What stands, as of the commit that last
+changed `runs/012-a0-b0-hold-at-the-tree.rst`:
 
+- Run r8 repairs hold at the tree to 30 ps, adds no delay cells at global
+  route, and routes the repaired netlist again in full
+  (`flow/groute_final.tcl`). A0 then ended global route with no overflow,
+  setup -230.4 ps over 205 endpoints and 557 hold endpoints (worst
+  -136.7 ps) on global-route parasitics, at 107,001 cells, against -591.4 ps
+  (r6) and -418.5 ps (r7) with delay cells added at global route. Its
+  detailed route was running when this was written (see the record for its
+  passes). B0's first global route in r8 did not converge: the west half of
+  the north pass-through strip was about 96% full of stage 1 flops and the
+  tree's delay cells on the `wd_in` inputs. The floorplan now spreads the
+  pass-through flops over the whole strip; B0 is being rebuilt with it.
 - Since run r1 the RTL, the floorplan and the flow have changed to remove
   the causes that r1 showed (commits `57f09be` to `71dd3bf`): each group of
   eight lanes registers its own copy of the sequencer's controls, no inferred
