@@ -107,3 +107,67 @@ found its way round it, B0's did not. The next run spreads the stage 1 (and
 stage 2) flops over the whole strip instead of its west half, so that the
 delay cells find room beside their flop and the longer input wires carry
 some of the hold delay themselves.
+
+Detailed route, A0
+------------------
+
+Detailed route started from the fully routed global-route database at 07:13
+(``make route REV=a0``, fourteen threads) and ended with no violation after
+eight passes, in 2 h 41 min of stage time (2 h 33 min of routing, 31 h 43 min
+of CPU) and up to 41.6 GB::
+
+    pass           0       1       2     3    4    5    6    7
+    violations 56873   12223   10250   597   52   18   18    0
+    minutes       37      47      35    20    5    3    2    4
+
+The first passes' violations were mostly end-of-line keep-outs on M2 to M4
+and spacing on M3 (pass 2: 2,562 eolKeepOut on M2, 1,591 spacing on M3), as
+in run r1. The two M4 spacing errors that r1 left where ``read_data[0]``
+leaves ``q_v0`` and ``q_v1`` are not there: the router's DRC report is empty.
+Wire: 1,403,310 um, 1,291,085 vias, none on M1, M8 or M9 (pass 2 figures;
+the last passes change them little).
+
+The final stage (fill, report, GDS) ran on the routed database as flow
+variant ``noeco`` (``build/flow/a0/results/asap7/sungrebe/noeco``), so that
+sign-off could start while the ECO stage ran on the same database in the
+base variant.
+
+A slip in the build: once B0's floorplan change was committed, ``make eco
+REV=a0`` found A0's floorplan digest changed and began to rebuild A0 from
+the floorplan. It was stopped during global placement, before any stage
+after placement was written, so the tree, route and routed databases of
+this run are intact; the ECO was then run by its two commands from
+``flow/flow.mk`` by hand. A0's stamps before the tree no longer match its
+databases, and the next ``make`` of A0 rebuilds it from the floorplan with
+the spread strip.
+
+Sign-off run on the routed A0 (variant noeco)
+---------------------------------------------
+
+``signoff run signoff/sungrebe.toml -D rev=a0 -D variant=noeco --out
+build/signoff/a0_noeco -j 8 --record`` (42 min 47 s, up to 25.8 GB) ended::
+
+    SIGNOFF FAIL sungrebe-a0 (not signed off): 22 passed; failed: rtl, routing, ir, slack; open: clocks, electrical
+
+Passed among others: drc (0), lvs, equiv, gatesim, bench, crossings,
+power, mutants. Failing items, against r1's pending rows:
+
+- setup func SS -339.2 ps, 376 endpoints (lane_control to lanes' q_read);
+  the ECO's own timing read the same -339.2 ps on extracted parasitics.
+- hold func FF -110.5 ps, 419 endpoints (lane to lane scan inputs); shift SS
+  -156.1 ps, 39 endpoints. The removal of ring_rst_n in shift passes now.
+- slew over 320 ps at 765 pins (SS); capacitance 1 to 2 pins; pulse width
+  -97.8 ps at 15 clock pins of the gated leaf of lanes 24 to 26, whose
+  clock slew reaches 500.7 ps at TT (539 clock pins over 60 ps).
+- port skew 87.3 ps against 46.85 (127 of 1,120 port registers at SS).
+- IR drop on VDD 3.009% against 3%.
+- rtl: 20 registers' next states differ from the RTL (schedule read/write
+  and lookup_token registers): not yet diagnosed.
+- pending rows of r1 that no longer fail (M4 spacing, setup TT, removal in
+  shift) must be removed.
+
+The ECO stage (``flow/eco.tcl``) started on the same routed database and
+read the extracted timing above (slow setup -339.2 ps over 375, fast hold
+-110.5 ps over 404, 771 slew pins); it was stopped by the memory guard when
+the sign-off run and the ECO together left under 2 GB free, before its
+repair ended. It has still not finished on A0.
