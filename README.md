@@ -29,8 +29,13 @@ changed `runs/012-a0-b0-hold-at-the-tree.rst`:
   setup -230.4 ps over 205 endpoints and 557 hold endpoints (worst
   -136.7 ps) on global-route parasitics, at 107,001 cells, against -591.4 ps
   (r6) and -418.5 ps (r7) with delay cells added at global route. Its
-  detailed route was running when this was written (see the record for its
-  passes). B0's first global route in r8 did not converge: the west half of
+  detailed route ended with no violation (8 passes, 2 h 41 min, 41.6 GB),
+  and the sign-off command run in full on it gave SIGNOFF FAIL: 22 checks
+  passed (DRC and LVS among them); setup -339.2 ps (376 endpoints), hold
+  -110.5 ps (FF, 419), slew, port skew, one gated leaf's clock slew, IR
+  drop 3.009% and 20 registers whose next state differs from the RTL are
+  open (record 012; `runs/signoff.csv`). `signoff/pending` still holds r1's
+  rows, and the ECO stage has not finished on A0. B0's first global route in r8 did not converge: the west half of
   the north pass-through strip was about 96% full of stage 1 flops and the
   tree's delay cells on the `wd_in` inputs. The floorplan now spreads the
   pass-through flops over the whole strip; B0 is being rebuilt with it.
