@@ -52,8 +52,31 @@ if {$repairs eq ""} {
 }
 
 # Net signatures
-# A net is routed again when one of its pins was added, removed, resized or
-# moved.
+# A net is routed again when one of its pins was added or removed, or changed
+# its shape or place. A pin's shape is its master's size and pin geometry, so
+# a threshold-voltage swap, which keeps every shape (all 1,272 flavour pairs of
+# the kit's cells match), leaves the wires standing. In the first ECO on A0
+# (run r8's database) signatures by master name sent every net of the 272
+# resized cells back to the router, the scan enable trees among them, and the
+# router then stopped on a pin without an access point (DRT-1231).
+set ::pin_shapes [dict create]
+proc pin_shape {mterm} {
+  set master [$mterm getMaster]
+  set key "[$master getName]/[$mterm getName]"
+  if {![dict exists $::pin_shapes $key]} {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend boxes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set ::pin_shapes $key [list [$master getWidth] [$master getHeight] [lsort $boxes]]
+  }
+  return [dict get $::pin_shapes $key]
+}
+
 proc net_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -63,7 +86,7 @@ proc net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]\
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [pin_shape [$iterm getMTerm]]\
         [$inst getLocation] [$inst getOrient]"
     }
     dict set signatures [$net getName] [lsort $pins]
@@ -98,28 +121,46 @@ if {"setup" in $repairs} {
 if {"hold" in $repairs} {
   set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
   log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+  # Here setup slack is read on the routed database's own parasitics, so a
+  # chain is allowed wherever the slow corner can pay for it (50 ps kept, one
+  # 130 ps cell at least), not only beyond the tree stage's floor of 500 ps,
+  # which left all 99 remaining endpoints of the first ECO on A0 unrepaired.
   source flow/hold_chains.tcl
-  hold_chains $name $hold_margin
+  hold_chains $name $hold_margin 35.0 130.0 50.0 180.0
 }
 timing_summary repaired
 
 # Legalize new and resized cells
 set added 0
 set resized 0
+set changed_cells {}
 set locked {}
 foreach inst [$block getInsts] {
   set inst_name [$inst getName]
   if {![dict exists $masters_before $inst_name]} {
     incr added
-  } elseif {[dict get $masters_before $inst_name] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
+  } elseif {[dict get $masters_before $inst_name] ne [[$inst getMaster] getName]
+            && [[[ord::get_db] findMaster [dict get $masters_before $inst_name]] getWidth]
+               != [[$inst getMaster] getWidth]} {
     incr resized
+    lappend changed_cells $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "$name: $added cells added, $resized resized"
+puts "$name: $added cells added, $resized resized to another width"
+# New and resized cells keep a site clear on each side, so that no unchanged
+# neighbour loses the access points its wires reach (DRT-1231 in the first
+# ECO on A0).
+foreach inst $changed_cells {
+  dpl::set_padding_inst $inst 1 1
+}
 log_cmd detailed_placement -max_displacement {2000 400}
+foreach inst $changed_cells {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -146,7 +187,34 @@ if {$changed > 0} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  log_cmd detailed_route {*}$route_args
+  # The router can still stop on a pin without an access point (DRT-1231),
+  # on a net that was not touched. That net's wires are then removed too, and
+  # the route runs again, up to three times. The pin's name comes from this
+  # run's log.
+  set retries 0
+  while {[catch {log_cmd detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message] || [incr retries] > 3} {
+      error $message
+    }
+    set channel [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {[llength $pins] == 0} {
+      error "the router stopped on DRT-1231, and the log names no pin"
+    }
+    set pin_name [lindex $pins end]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names $pin_name, which is not found"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "$name: DRT-1231 at $pin_name; net [[$iterm getNet] getName] to be routed again"
+  }
 
   # The router checks the whole block, so the input's own violations count
   # again here; ECO_BASELINE_DRC names the DRC report of the input's route.

@@ -248,6 +248,12 @@ foreach place $macro_places {
     incr y0 -$inner_halo
   } else {
     incr y1 $inner_halo
+    # The row under the lower tier's south edge goes too. The tier stands
+    # 0.03 um above that row's VDD rail, where the grid's via stacks do not
+    # fit: in run r8 the rail had 7 of its 35 stacks, and its cells under
+    # q_v1 and app_v2 dropped 3.01% of VDD at sign-off, against 1.15% for
+    # VSS anywhere.
+    incr y0 -$row_height
   }
   lappend keepouts [list $x0 $y0 $x1 $y1]
 }
@@ -426,17 +432,15 @@ foreach {pattern y0 y1} [list \
     }
   }
   set flops [port_flops $block $pattern]
-  # The flops spread over the strip's whole B0 width, up to six flop widths
-  # apart, so that each keeps room beside it for its port buffer and delay
-  # cells. At one flop in every third width (runs r1 to r8) they filled the
-  # west half only, and in run r8 the tree's delay cells on the wd_in inputs
-  # took that half of the north strip to about 96%, where B0's global route
-  # could not clear its overflow. Two microns at the east end are left for the
-  # taps that a flop steps over.
+  # One flop in every third width, in bit order from the west end (runs r1
+  # to r8). Spread over the strip's whole B0 width at up to six widths (trial
+  # a0n of run r9), the stage flops stood up to 138 um from their pins, which
+  # lie over the west column at 0.096 um, and the tree's timing repair left
+  # wd_out_data at -246.2 ps on placement parasitics; B0's global route with
+  # that spread still kept 178 of overflow. The crowding of the north strip's
+  # west half in B0 (record 012) stays open.
   set columns [expr {([llength $flops] + [llength $strip_rows] - 1) / [llength $strip_rows]}]
-  set span [expr {$core_x1_b0 - [[[lindex $strip_rows 0] getBBox] xMin] - $widest - 2 * $dbu}]
-  set pitch [expr {min(6 * [$flop_master getWidth], ($span / max($columns - 1, 1)) / $site_width * $site_width)}]
-  set pitch [expr {max($pitch, 3 * [$flop_master getWidth])}]
+  set pitch [expr {3 * [$flop_master getWidth]}]
   puts "floorplan: $pattern flops in [llength $strip_rows] rows of $columns, [um $pitch] um apart"
   set index 0
   foreach flop $flops {
