@@ -107,6 +107,27 @@ set signatures_before [net_signatures $block]
 # Setup repair resizes only: rebuffering builds its trees from global routes,
 # which the routed nets lack (RSZ-0074).
 log_cmd global_route -start_incremental
+
+# Flops and their scan-enable nets stay as routed. In the ECO on run r8's A0
+# the router stopped three times on a flop's SE pin without an access point
+# (DRT-1231): a resized flop sends its whole scan-enable net (about 50 pins)
+# back to the router, whose pin access then finds the SE pins' M2 shapes
+# covered by the wires of unchanged nets.
+set kept_flops 0
+set kept_nets 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  incr kept_flops
+  set scan_enable [$inst findITerm SE]
+  if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL" && ![[$scan_enable getNet] isDoNotTouch]} {
+    [$scan_enable getNet] setDoNotTouch 1
+    incr kept_nets
+  }
+}
+puts "$name: $kept_flops flops, latches and clock gates and $kept_nets scan-enable nets kept"
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -188,10 +209,11 @@ if {$changed > 0} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   # The router can still stop on a pin without an access point (DRT-1231),
-  # on a net that was not touched. That net's wires are then removed too, and
-  # the route runs again, up to three times. The pin's name comes from this
-  # run's log.
+  # on a net that was not touched. Wires around that pin are then removed
+  # too, and the route runs again, up to three times. The pin's name comes
+  # from this run's log.
   set retries 0
+  set ::stopped_pins [dict create]
   while {[catch {log_cmd detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message] || [incr retries] > 3} {
       error $message
@@ -209,11 +231,34 @@ if {$changed > 0} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "DRT-1231 names $pin_name, which is not found"
     }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    # The named pin's net and, from the second stop on the same pin, every
+    # signal net of the cells within 2 um of it lose their wires.
+    set nets [list [$iterm getNet]]
+    if {[dict exists $::stopped_pins $pin_name]} {
+      set box [$inst getBBox]
+      set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+            || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+          continue
+        }
+        foreach other_iterm [$other getITerms] {
+          set net [$other_iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+          }
+        }
+      }
     }
-    puts "$name: DRT-1231 at $pin_name; net [[$iterm getNet] getName] to be routed again"
+    dict set ::stopped_pins $pin_name 1
+    foreach net [lsort -unique $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "$name: DRT-1231 at $pin_name; [llength [lsort -unique $nets]] nets to be routed again"
   }
 
   # The router checks the whole block, so the input's own violations count
