@@ -108,26 +108,29 @@ set signatures_before [net_signatures $block]
 # which the routed nets lack (RSZ-0074).
 log_cmd global_route -start_incremental
 
-# Flops and their scan-enable nets stay as routed. In the ECO on run r8's A0
-# the router stopped three times on a flop's SE pin without an access point
-# (DRT-1231): a resized flop sends its whole scan-enable net (about 50 pins)
-# back to the router, whose pin access then finds the SE pins' M2 shapes
-# covered by the wires of unchanged nets.
-set kept_flops 0
+# Scan-enable nets stay as routed. In the ECO on run r8's A0 the router
+# stopped twice on a flop's SE pin without an access point (DRT-1231): a
+# changed scan-enable net (about 50 pins) goes back to the router, whose pin
+# access then finds SE pins' M2 shapes covered by unchanged nets' wires. The
+# flops themselves are not resized (SDF* is a dont-use cell), and marking
+# a flop dont-touch would bar hold buffers in front of their D pins (RSZ-3006).
 set kept_nets 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+  set scan_enable [$inst findITerm SE]
+  if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL" || [[$scan_enable getNet] isDoNotTouch]} {
     continue
   }
-  $inst setDoNotTouch 1
-  incr kept_flops
-  set scan_enable [$inst findITerm SE]
-  if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL" && ![[$scan_enable getNet] isDoNotTouch]} {
-    [$scan_enable getNet] setDoNotTouch 1
-    incr kept_nets
+  set net [$scan_enable getNet]
+  $net setDoNotTouch 1
+  incr kept_nets
+  # Its driver keeps its size, so that the net keeps its pin shapes.
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
   }
 }
-puts "$name: $kept_flops flops, latches and clock gates and $kept_nets scan-enable nets kept"
+puts "$name: $kept_nets scan-enable nets and their drivers kept"
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
