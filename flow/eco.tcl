@@ -108,13 +108,16 @@ set signatures_before [net_signatures $block]
 # which the routed nets lack (RSZ-0074).
 log_cmd global_route -start_incremental
 
-# Scan-enable nets stay as routed. In the ECO on run r8's A0 the router
-# stopped twice on a flop's SE pin without an access point (DRT-1231): a
-# changed scan-enable net (about 50 pins) goes back to the router, whose pin
-# access then finds SE pins' M2 shapes covered by unchanged nets' wires. The
-# flops themselves are not resized (SDF* is a dont-use cell), and marking
-# a flop dont-touch would bar hold buffers in front of their D pins (RSZ-3006).
+# Scan-enable nets are kept by the repairs and routed again in full. In the
+# ECO on run r8's A0 the router stopped on flops' SE pins without an access
+# point (DRT-1231): first on one whose net the ECO had sent back, then, with
+# every scan-enable net and its driver kept as routed, on the same pin
+# again; a retry with that pin's net wires removed passed it and stopped on
+# another SE pin. The flops themselves are not resized (SDF* is a dont-use
+# cell), and marking a flop dont-touch would bar hold buffers in front of
+# its D pin (RSZ-3006).
 set kept_nets 0
+set scan_enable_nets {}
 foreach inst [$block getInsts] {
   set scan_enable [$inst findITerm SE]
   if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL" || [[$scan_enable getNet] isDoNotTouch]} {
@@ -122,6 +125,7 @@ foreach inst [$block getInsts] {
   }
   set net [$scan_enable getNet]
   $net setDoNotTouch 1
+  lappend scan_enable_nets $net
   incr kept_nets
   # Its driver keeps its size, so that the net keeps its pin shapes.
   foreach iterm [$net getITerms] {
@@ -130,7 +134,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "$name: $kept_nets scan-enable nets and their drivers kept"
+puts "$name: $kept_nets scan-enable nets and their drivers kept, to be routed again"
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -201,6 +205,13 @@ dict for {net_name pins} [net_signatures $block] {
     odb::dbWire_destroy $wire
   }
   incr changed
+}
+foreach net $scan_enable_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr changed
+  }
 }
 puts "$name: $changed nets to route"
 log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \

@@ -178,11 +178,14 @@ module sequencer
     end
   end
 
-  assign {lookup_column, lookup_shift} = base_matrix_pkg::circulant(lookup_token.layer, lookup_token.position);
-
+  // The base-matrix table is read from the issue token and its entry held
+  // beside the lookup token. Synthesis folded a table read from the lookup
+  // token's register into the table's read port and registered the entry
+  // instead, so that the netlist's registers no longer matched these.
   // The second half rotates by 32 more, so that lane r takes row r + 32
   always_ff @(posedge clk) begin
     lookup_token <= issue_token;
+    {lookup_column, lookup_shift} <= base_matrix_pkg::circulant(issue_token.layer, issue_token.position);
     prefetch_token <= lookup_token;
     prefetch_token.column <= lookup_column;
     prefetch_token.shift <= lookup_token.half ? lookup_shift + SHIFT_BITS'(LANES % ROWS) : lookup_shift;

@@ -42,7 +42,31 @@ corner pays for them (setup floor 180 ps instead of the tree's 500).
 
 Second attempt (commit ``9389d48``): 172 cells widened, 2,659 nets, the
 incremental global route without congestion in 112 s. Detailed route stopped
-on the same pin at the same point, and the retry began. OUTCOME-ECO
+on the same pin at the same point. The retry, with ``net23785`` (the pin's
+scan-enable net, 53 pins) stripped of its wires, passed that point and
+stopped 25 minutes into its first pass, at 60% with 12,588 violations open,
+on another flop's scan enable::
+
+    [ERROR DRT-1231] Pin core.adjust.delta\[260\]$_SDFF_PN0_/SE does not have access point
+
+Third attempt: every flop, latch and clock gate marked dont-touch, so that
+no scan-enable net would change. ``repair_design`` then stopped at once
+(``RSZ-3006``: a dont-touch flop's D pin bars a buffer in front of it).
+
+Fourth attempt (commit ``0da31c7``): the 298 scan-enable nets and their
+drivers dont-touch instead, the flops free (they are not resized anyway,
+``SDF*`` being a dont-use cell). The repair ended as before with 337 slew
+pins (the kept nets' slew is not repaired), 1,205 cells added, 2,644 nets
+to route, and detailed route stopped again on
+``core.g_lane[22].lane.victim_row[17]/SE`` at 20% of its first pass. So the
+stop does not depend on the ECO changing that pin's net: an unchanged
+scan-enable net's SE pins can lose their access points in the ECO's
+session, and removing the net's wires cleared one. With about 25 minutes a
+stop, the run was ended by hand. The ECO stage now also removes the wires
+of all 298 scan-enable nets before the route, so that they are routed again
+in full with their pins' access computed afresh; that version has not run
+yet. The ECO has not finished on A0, and no sign-off run exists of an ECO'd
+database.
 
 The pin is the scan enable of a flop that the ECO did not touch
 (``SDFHx1_ASAP7_75t_L``, with a DECAP and a filler on its left and another
@@ -94,7 +118,8 @@ three changes in one trial the shares are not measured; none of the three is tak
   (82,640 to 84,162 cells, as the tables' logic moved behind the address
   registers onto timed paths) and A0's utilization to 43.53%, outside the
   floorplan check's 43.0% +- 0.5. Its sign-off rtl check run was stopped
-  twice for memory, so it is also unproven.
+  twice for memory, so it is also unproven. The RTL change below replaces
+  it.
 
 The causes behind four of r8's sign-off misses
 ----------------------------------------------
@@ -107,9 +132,17 @@ rtl (20 registers' next states differ). Yosys folded the sequencer's
 (``memory_dff``) and registered the table's output instead:
 ``core.schedule.lookup_column[7:0]`` and ``lookup_shift[5:0]`` exist only in
 the netlist, and the registers downstream of them no longer match. With
-``-nordff`` those 14 registers are gone (13,103 flops against 13,117). The
-fix that keeps area and timing is in the RTL: register the table's output
-from the token's next value, as the netlist does, and verify it again.
+``-nordff`` those 14 registers are gone (13,103 flops against 13,117).
+
+The fix is in the RTL (``rtl/sequencer.sv``): the table is read from the
+issue token and its entry registered as ``lookup_column`` and
+``lookup_shift`` beside ``lookup_token``, which is the structure synthesis
+had built. The cycle behaviour is unchanged: sign-off's lock, design,
+bench, coverage and mutants checks pass on it (mutants 28 of 30, the same
+two survivors). Synthesis of it (``build/flow/a0r``) gives the same 13,117
+flop names as r8's netlist, 82,903 cells and 33,507.6 um2 of chip area
+(r8: 82,640 and 33,386.7). Sign-off's rtl check on that netlist had not
+ended when this was written.
 
 Clock slew 500.7 ps at TT and pulse width. The leaf ``clknet_3_1__leaf__076391_``
 of an inferred gate (``final_row`` bits of lanes 24 to 26) is driven by
