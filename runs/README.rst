@@ -220,3 +220,51 @@ working build at the same commit.
      - 107,001
      -
      - ``012-a0-b0-hold-at-the-tree.rst``
+   * - r8
+     - ``505778b``
+     - a0
+     - detailed route (0 violations after 8 passes), GDS, sign-off run in full (SIGNOFF FAIL, 22 passed)
+     - -339.2 (sign-off, SS)
+     - -15,130
+     - -110.5 (func FF); -156.1 (shift SS)
+     - 
+     - 0
+     - 101,821
+     - 13,757
+     - ``012-a0-b0-hold-at-the-tree.rst``
+   * - r9
+     - ``f4309ee``
+     - b0
+     - first global route with the pass-through flops spread over the strip: no convergence after 30 rounds
+     -
+     -
+     -
+     - 178
+     -
+     -
+     -
+     - ``013-a0-eco-and-causes.rst``
+   * - r9
+     - ``f4309ee`` to ``b9e7dfc``
+     - a0
+     - ECO on r8's routed database, four attempts: repair on extracted parasitics, detailed route stopped on DRT-1231
+     - 0.0 (the ECO's own timing after repair)
+     -
+     - -43.4 (fast, the ECO's own timing)
+     -
+     -
+     - +1,205 to +1,213 cells
+     -
+     - ``013-a0-eco-and-causes.rst``
+   * - a0n
+     - ``f4309ee`` with trial changes
+     - a0
+     - trial rebuild to the tree: -nordff, spread strip, leaf drivers moved to their flops (none kept)
+     - -226.8 (placement parasitics)
+     - -36,823
+     - -32.5
+     -
+     -
+     - 103,512
+     -
+     - ``013-a0-eco-and-causes.rst``

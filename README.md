@@ -9,9 +9,9 @@ single-port SRAM macros, delivered as revision A0 and as revision B0, which
 cedes a strip along the east edge. The block is one flat level, so no timing
 across a hierarchy is needed.
 
-![A0 routed, run r1: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
+![A0 routed, run r8: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
 
-![A0 signal wiring from the GDS of run r1: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
+![A0 signal wiring from the GDS of run r8: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
 
 ## Status
 
