@@ -82,6 +82,7 @@ module sequencer
   logic [POSITION_BITS-1:0]    frame_weight;
   logic [7:0]                  iteration_limit;
   logic [FRAME_BITS-1:0]       last_frame;
+  logic [FRAME_BITS-LAYER_BITS-1:0] last_iteration;
   logic [7:0]                  stop_iterations;
   logic                        in_frames;
   logic                        stop;
@@ -91,6 +92,10 @@ module sequencer
   // Frames of the job
   assign layer = frame[LAYER_BITS-1:0];
   assign in_frames = frame <= last_frame;
+  // The last frame always ends an iteration, so only its iteration is held;
+  // as a register its constant layer bits had no partner in the netlist,
+  // which sign-off's rtl check could not match.
+  assign last_frame = {last_iteration, {LAYER_BITS{1'b1}}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,7 +124,7 @@ module sequencer
   always_ff @(posedge clk) begin
     if (start) begin
       iteration_limit <= (limit == '0) ? 8'd1 : limit;
-      last_frame <= {(limit == '0) ? 8'd0 : limit - 1'b1, 4'hf};
+      last_iteration <= (limit == '0) ? 8'd0 : limit - 1'b1;
     end
     // Iterations reported by a stop at this frame's decision point
     if (busy && tick == ITERATIONS_TICK) begin

@@ -141,8 +141,19 @@ had built. The cycle behaviour is unchanged: sign-off's lock, design,
 bench, coverage and mutants checks pass on it (mutants 28 of 30, the same
 two survivors). Synthesis of it (``build/flow/a0r``) gives the same 13,117
 flop names as r8's netlist, 82,903 cells and 33,507.6 um2 of chip area
-(r8: 82,640 and 33,386.7). Sign-off's rtl check on that netlist had not
-ended when this was written.
+(r8: 82,640 and 33,386.7). Sign-off's rtl check on that netlist (35 min,
+19 GB) went from 20 differing registers to 6 (``cm_a_read``,
+``cm_a_write``, ``cm_v_read``, ``cm_v_write``, ``lookup_token[34]``,
+``lookup_valid``) and one undecided (``lookup_shift[5]``), and named the
+rest of the cause: "every difference comes through" 68 RTL registers with
+no partner, of which ``core.schedule.last_frame[3:0]`` feed those six.
+``last_frame`` was loaded as ``{limit - 1, 4'hf}``, so synthesis dropped its
+four constant bits. The RTL now holds only the iteration
+(``last_iteration``) and forms ``last_frame`` with its layer bits tied to
+ones. Lock, design, bench, coverage and mutants pass again (28 of 30, the
+same survivors); synthesis gives 13,117 flops (``last_frame[11:4]`` now
+``last_iteration[7:0]``), 81,801 cells and 33,345.0 um2 of chip area. The rtl
+check on that netlist had not ended when this was written.
 
 Clock slew 500.7 ps at TT and pulse width. The leaf ``clknet_3_1__leaf__076391_``
 of an inferred gate (``final_row`` bits of lanes 24 to 26) is driven by
