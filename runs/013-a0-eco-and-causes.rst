@@ -152,8 +152,11 @@ four constant bits. The RTL now holds only the iteration
 (``last_iteration``) and forms ``last_frame`` with its layer bits tied to
 ones. Lock, design, bench, coverage and mutants pass again (28 of 30, the
 same survivors); synthesis gives 13,117 flops (``last_frame[11:4]`` now
-``last_iteration[7:0]``), 81,801 cells and 33,345.0 um2 of chip area. The rtl
-check on that netlist had not ended when this was written.
+``last_iteration[7:0]``), 81,801 cells and 33,345.0 um2 of chip area. Sign-off's
+rtl check on that synthesized netlist (``-D variant=rtlfix``, 27 min) then
+passes every item: its one failure is the pending row of r8's routed
+database, under which nothing fails on the new netlist. The row stays until
+a routed database of the new RTL exists.
 
 Clock slew 500.7 ps at TT and pulse width. The leaf ``clknet_3_1__leaf__076391_``
 of an inferred gate (``final_row`` bits of lanes 24 to 26) is driven by

@@ -37,8 +37,9 @@ not passed global route. What stands, as of the commit that last changed
   ECO'd database and no sign-off run of one exist.
 - The causes of four of those misses are found (record 013): the rtl
   difference is Yosys folding the sequencer's `lookup_token` register into
-  the base-matrix table's read port (the RTL now registers the table's
-  entry itself); the clock slew comes from H-tree leaf
+  the base-matrix table's read port and dropping four constant bits of
+  `last_frame` (both now changed in the RTL, whose synthesized netlist
+  passes sign-off's rtl check); the clock slew comes from H-tree leaf
   drivers that the tree builder leaves at branch points up to 56 um from
   their flops (25 over 20 um); the VDD drop sits on one rail under the lower
   tier, which stands 0.03 um above it with 7 of its 35 via stacks; and most
@@ -60,10 +61,11 @@ not passed global route. What stands, as of the commit that last changed
 - RTL freeze: the RTL of commit `63edd0c` is frozen. Since then `57f09be`
   registers the lane controls per group and removes the gates stacked under
   the lane write gate, a later commit restates one check-memory select so
-  that Icarus elaborates it, with the logic unchanged, and the base-matrix
-  table's entry is now registered beside the lookup token (the structure
-  synthesis had built, so that sign-off's rtl check can match the
-  registers; record 013).
+  that Icarus elaborates it, with the logic unchanged, and two changes let
+  sign-off's rtl check match the netlist's registers (record 013): the
+  base-matrix table's entry is registered beside the lookup token (the
+  structure synthesis had built), and the sequencer holds only the last
+  frame's iteration, whose constant layer bits synthesis dropped.
 - Synthesis gives 82,626 cells at 32 lanes (sign-off's count on r8), not
   the estimate of about 50,000; the specification gives the measured count
   and the reason.
