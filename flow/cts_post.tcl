@@ -69,15 +69,17 @@ detailed_placement
 # Port budgets count from the flops' mean arrival, and a bank clocked late needs
 # a hold delay at every input, which the north and south strips have no room
 # for. Each ungated clock buffer or clock gate whose flops are mostly port
-# registers is moved to an earlier tap, so that its flops arrive about 10 ps
+# registers is moved to an earlier tap, so that its flops arrive about 25 ps
 # ahead of the mean. A bank that only captures from input ports (the
 # pass-through's stage 1 among them) is led by 25 ps, since its inputs' hold
 # budget of 0 counts from the mean too, and in run r7 global-route clock wires
 # made the north strip's registers up to 120 ps later than the tree's
-# estimate. Sign-off allows 46.85 ps from the mean, which the lead and the
+# estimate. Output banks were led by 10 ps up to run r8, whose routed
+# pass-through output bank then arrived 47 to 52 ps after the mean at
+# sign-off (limit 46.85), so they are led by 25 ps as well. Sign-off allows 46.85 ps from the mean, which the lead and the
 # bank's own spread must stay inside; the inputs' setup budget (937 - 420 ps)
 # pays for it. A second pass corrects the wire estimate of the first.
-set port_lead 10.0
+set port_lead 25.0
 set input_port_lead 25.0
 set ports [dict create]
 foreach name [port_registers] {

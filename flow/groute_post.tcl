@@ -21,6 +21,17 @@ proc report_repair {label} {
 }
 
 report_repair "before repair"
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/groute_post_setup.rpt
+report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format end \
+  > $::env(REPORTS_DIR)/groute_post_hold.rpt
+
+# Repair on global-route parasitics is off unless SUNGREBE_GROUTE_REPAIR is 1
+# (flow/stages/route.mk gives the reason); the stage then ends with its first
+# route, which detailed route takes as it is.
+if {!$::env(SUNGREBE_GROUTE_REPAIR)} {
+  puts "groute_post: no repair at this stage (SUNGREBE_GROUTE_REPAIR = 0)"
+  return
+}
 
 # Slew, capacitance and setup
 repair_design -verbose

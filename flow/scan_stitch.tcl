@@ -274,7 +274,22 @@ proc chain_tail {block index} {
     set sink [input_iterm [$driver getInst]]
     set net [$sink getNet]
   }
-  return $sink
+  if {$sink ne $port} {
+    return $sink
+  }
+  # A scan_out port that a tie cell drove had no port buffer, and in run r8
+  # sign-off found scan_out[0] and scan_out[8] driven by their last flop
+  # directly. Such a port gets its buffer here, placed at the pin; the tie
+  # cell is removed below once its net has no load.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+  [$buffer findITerm Y] connect $buffered
+  $port disconnect
+  $port connect $buffered
+  set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
 }
 
 set heads {}
