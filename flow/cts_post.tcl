@@ -65,6 +65,10 @@ foreach iterm $::sram_clock_pins {
 }
 detailed_placement
 
+# Far clock leaves get a buffer at their flops (flow/clock_leaves.tcl)
+source flow/clock_leaves.tcl
+split_far_clock_leaves cts_post 20.0
+
 # Port register banks
 # Port budgets count from the flops' mean arrival, and a bank clocked late needs
 # a hold delay at every input, which the north and south strips have no room

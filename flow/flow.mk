@@ -103,7 +103,7 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum
 # Clock tree and its timing repair
 $(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.done FORCE
 	$(call flow_digest,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) flow/stages/cts.mk \
-		flow/cts_pre.tcl flow/dpl_reach.tcl \
+		flow/cts_pre.tcl flow/dpl_reach.tcl flow/clock_leaves.tcl \
 		flow/cts_post.tcl flow/clock_report.tcl flow/hold_chains.tcl)
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum
