@@ -66,7 +66,10 @@ foreach iterm $::sram_clock_pins {
 detailed_placement
 
 # Far clock leaves get a buffer at their flops (flow/clock_leaves.tcl)
+# The SRAM taps above were made through odb, so the estimator's state is
+# renewed before insert_buffer, which otherwise stops with EST-0104.
 source flow/clock_leaves.tcl
+estimate_parasitics -placement
 split_far_clock_leaves cts_post 20.0
 
 # Port register banks
