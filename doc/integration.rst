@@ -5,10 +5,10 @@ Sungrebe is placed as one flat hard block (``sungrebe``) in ASAP7. The chip
 places two instances on one register ring, and the host's flash write data
 passes through each block on its way from the host buffer in the north to
 the flash interfaces in the south. The block comes in two revisions with the
-same synthesized netlist and the same macro locations. B0 is A0 less a strip along the east edge.
-Port functions, registers and reset behaviour are given in
-``interface.rst``, clock periods and the design in ``specification.rst``, and
-the floorplan in ``floorplan.rst``.
+same synthesized netlist and the same macro locations, and B0 is A0 less a
+strip along the east edge. Port functions, registers and reset behaviour are
+given in ``interface.rst``, the clock periods, the outline and the design in
+``specification.rst``, and the floorplan in ``floorplan.rst``.
 
 Hand-off views
 --------------
@@ -18,8 +18,9 @@ The views of a revision are built from its routed database with
 ``6_final.odb`` and ``6_final.gds`` of the flow's ``base`` variant under
 ``build/flow/REV`` (``VARIANT`` selects another) and writes into
 ``build/views/REV``. ``make views-all`` builds the views and the pin lists of
-both revisions, and ``make signoff`` ends with it. The views are build
-products and are not kept in the repository.
+both revisions, and ``make signoff`` runs it after the sign-off of both,
+followed by the pin comparison. The views are build products and are not
+kept in the repository.
 
 ================================  ==========================================================
 file                              content
@@ -42,39 +43,45 @@ file                              content
 
 The GDS and the SDC files are copies. The abstract and the two netlists come
 from one OpenROAD session, and each SPEF and each timing model from a
-session of its own, with at most two sessions at a time. A session that ends
-with a warning fails, because OpenSTA only warns
-when an SDC name matches nothing, and a file is renamed to its final name only
-when its session succeeds. The abstract's session also fails unless VDD and
-VSS are the only supply pins and lie on M9 alone.
+session of its own, with at most two sessions running at a time. A session
+fails if its log holds a warning, because OpenSTA only warns when an SDC name
+matches nothing, and a file takes its final name only when its session has
+succeeded. The abstract's session also fails unless VDD and VSS are the only
+supply pins and lie on M9 alone.
 
-Each Liberty model is written by ``write_timing_model`` in a session that
+Each timing model is written by ``write_timing_model`` in a session that
 loads only its own corner's libraries, the SPEF of that corner and the
-mode's SDC, with the clocks propagated through the built tree. We keep the
-corners apart because with several corners loaded the fast model took the
-slow corner's clock-to-output, which hides hold at the top level. The SDC
-read for the models leaves out ``set_driving_cell``, which would otherwise be
-counted into every arc. After the build, ``make views`` lists for each model
-how many of its ports have timing arcs.
+mode's SDC, with the clocks propagated through the built tree. The corners
+are kept apart because with both loaded the fast model took the slow
+corner's clock-to-output, which hides hold at the top level. The SDC read for
+the models leaves out ``set_driving_cell``, which would otherwise be counted
+into every arc. After the build, ``make views`` reports for each model how
+many of its ports have timing arcs. ASAP7 has one extraction rule set, so
+the slow and the fast SPEF carry the same values.
 
-ASAP7 has one extraction rule set, so the slow and the fast SPEF carry the
-same values and differ only in their date.
-
-Both SDC files source the sign-off tool's ``sdc.tcl`` for
-``at_mean_arrival``, which measures the mean clock arrival at the port
-registers. A chip-level timing run that reads them needs that procedure or
+Both SDC files take the procedure ``at_mean_arrival``, which measures the
+mean clock arrival at the port registers, from the sign-off tool's SDC
+library. A chip-level timing run that reads them needs that procedure or
 must replace the port delays by fixed numbers. The func SDC holds
-``scan_en`` at 0 unless ``SUNGREBE_SCAN_FREE`` is set, which only the flow
-does, so the variable must be left unset at the chip level.
+``scan_en`` at 0 unless ``SUNGREBE_SCAN_FREE`` is set, which only the
+block's flow does, so the variable must be left unset at the chip level.
+
+``make pins REV=a0`` or ``REV=b0`` writes the pin list of the routed
+database to ``doc/pins_REV.csv``, one line for each signal port with its
+edge, layer and pin centre. ``doc/pins_a0.csv`` holds the pins of A0's
+routed database of run r8. B0 has no routed database yet, so neither its
+views nor its pin list exist.
 
 Corners and modes
 -----------------
 
 Sign-off (``signoff/sungrebe.toml``) times two modes, each with its own SDC
 from ``constraints/``, at the kit's three corners SS, TT and FF. The slow
-corner is SS at 0.63 V and 100 C. The timing models carry the flow's slow and
-fast corners only (``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` in
-``flow/config.mk``).
+corner is SS at 0.63 V and 100 C. The flow and the timing models use the
+slow and the fast corner only, which take the kit's SS and FF libraries
+(``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` in ``flow/config.mk``). The SRAM
+macros have typical views only, and every corner uses them (see the last
+section).
 
 ======  ==============================  ===================================================
 mode    SDC                             conditions
@@ -89,7 +96,7 @@ shift   ``sungrebe_shift.sdc``          both clocks from the tester at the shift
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
 10 fF in both modes. Cell and net delays take a derate of 5% each way, and
-the SRAM macros take 10%.
+the cell delays of the SRAM macros take 10%.
 
 Clocks
 ------
@@ -98,27 +105,31 @@ Both clocks enter on the west edge on M4, in the middle of the west window
 between app_v0 and cm_a. From south to north the window holds
 ``dec_tdata[127:0]``, the other ``dec_`` ports, ``scan_in``, ``scan_en``,
 ``ring_in_``, then ``core_rst_n``, ``core_clk``, ``ring_clk`` and
-``ring_rst_n``, then ``ring_out_``, ``scan_out`` and ``dec_tdata[255:128]``,
-so ``core_clk`` enters in the middle of the window.
+``ring_rst_n``, then ``ring_out_``, ``scan_out`` and ``dec_tdata[255:128]``.
+In A0's pin list ``core_clk`` lies at y = 134.172 um and ``ring_clk`` at
+y = 134.316 um, and B0 keeps both.
 
 ==============  ==============================================================
 port            what the chip provides
 ==============  ==============================================================
 ``core_clk``    the decoder clock in func mode, the tester's shift clock in
                 shift mode
-``ring_clk``    the register ring clock of the chip's ring master in func
-                mode, the same shift clock as ``core_clk`` in shift mode
+``ring_clk``    the clock of the chip's ring master in func mode, asynchronous
+                to ``core_clk``, and the same shift clock as ``core_clk`` in
+                shift mode
 ==============  ==============================================================
 
 The periods and uncertainties are those of ``specification.rst``. Inside
 the block a ``core_clk`` trunk reaches the four banks of port registers (the
 ``sr_`` and ``dec_`` registers and the two pass-through stages) and the
 core, and the SRAM clock pins hang on the register tree a little ahead of
-the flops' mean arrival. Sign-off holds every port register within 5% of the
-period of the mean arrival, so the chip can treat the block's ports as
-clocked at one point. In run r1 that mean arrival of ``core_clk`` was
-601.2 ps at SS. The timing models carry the figure of the build they come
-from.
+the flops' mean arrival. Sign-off holds every port register within the
+window of ``specification.rst`` around the mean arrival, so that the chip can
+treat the block's ports as clocked at one point. On A0's routed database of
+run r8 the mean arrival was 665.7 ps at SS, and 127 of the 1,120 port
+registers lay outside the window (worst 87.3 ps), most of them output flops
+of the pass-through. Each timing model carries the arrivals of the build it
+comes from.
 
 Port budgets
 ------------
@@ -149,31 +160,38 @@ timed.
 Resets
 ------
 
-Each reset acts only on its own clock domain, so the chip need not relate
-the two clocks or the two resets. Both are active low and may be asserted at
-any time. A reset is synchronized inside the block, and the logic behind it
-is reset synchronously, so the clock of a domain must run while its reset is
-low. A low pulse that clears the synchronizer gives a full reset, because
+Both resets are active low and may be asserted at any time. Each acts only
+on its own clock domain, so the chip need not relate the two clocks or the
+two resets. A reset is synchronized inside the block, and the logic behind
+it is reset synchronously, so the clock of a domain must run while its reset
+is low. A low pulse that clears the synchronizer gives a full reset, because
 the synchronizer then holds the domain in reset for at least two cycles after
 the pin rises. ``interface.rst`` gives the edge at which each domain stops
 and starts again.
-
-``core_rst_n`` resets the loader, the decoder core, the unload, the
-registers (``LIMIT`` and both tables return to their reset values) and the
-core side of the ring crossing. It leaves the ring node and the write-data
-pass-through alone. A ring access that meets it is made once the core is out
-of reset, so the ring master does not need to know about it, but it must
-program ``LIMIT`` and the tables again before the next job if they differ
-from their reset values.
-
-``ring_rst_n`` resets the ring node and the ring side of the crossing. The
-decoder, its registers and a job in progress are untouched, and so is the
-pass-through.
 
 At power-up both resets are held low while both clocks run, and they can be
 released in either order. The pass-through has no reset, so its outputs are
 unknown until the host has held ``wd_in_valid`` at 0 for two ``core_clk``
 edges.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` resets the loader, the decoder core, the unload, the
+registers (``LIMIT`` and both tables return to their reset values) and the
+core side of the ring crossing. It leaves the ring node and the write-data
+pass-through alone. A ring access that meets it is made once the core is out
+of reset, so the ring master does not need to know about it, but the master
+must program ``LIMIT`` and the tables again before the next job if they
+differ from their reset values.
+
+Ring reset
+~~~~~~~~~~
+
+``ring_rst_n`` resets the ring node and the ring side of the crossing. The
+decoder, its registers, a job in progress and the pass-through are
+untouched. Words in flight in the node are lost, and the master starts again
+as described under Register ring.
 
 Register ring
 -------------
@@ -199,19 +217,14 @@ The ring master must follow these rules:
   request and the response pass. A request that is not answered by then can
   be sent again, since writing or reading a register again has no side
   effect.
-- After a ring reset, start again with a header. Words sampled at the first
-  three rising ``ring_clk`` edges after ``ring_rst_n`` rises are ignored, and
-  words that were in flight are lost. A write caught by a ring reset may or
-  may not have been applied, so the master writes it again.
+- After a ring reset, start again with a header, and write again any write
+  that the reset may have caught. ``interface.rst`` gives the edges at which
+  the node ignores words after the reset.
 
-After a core reset the node waits 31 ``core_clk`` cycles (29 ns at the
-func period, about three ``ring_clk`` cycles) before it serves an access, so
-that a read caught by the reset returns either the value read before it or
-the value after it, never a mix. A request that arrives in that time is
-answered after the wait.
-
-A register write takes effect from the next job, because each job works on
-copies taken at its first input beat.
+After a core reset the core side of the crossing waits for the time given in
+``interface.rst`` before it serves an access. A request that arrives in that
+time is answered after the wait. A register write takes effect from the next
+job, because each job works on copies taken at its first input beat.
 
 Write-data pass-through
 -----------------------
@@ -220,28 +233,29 @@ The host's write bus (``wd_in_data``, ``wd_in_valid``) enters on the north
 edge and leaves on the south edge (``wd_out_data``, ``wd_out_valid``), each
 bit at the same x on both edges. The pins are on M5, two tracks (0.096 um)
 apart, over the upper tier's west column (cm_a) and under app_v0 and app_v1.
-In A0 they span x 4.96 to 32.60 um, and B0 keeps them exactly.
+In A0 they span x = 4.96 to 32.60 um, and B0 keeps them exactly.
 
 Inside the block the bus passes two ``core_clk`` register stages. Stage 1
 lies in a strip of rows along the north edge, next to the ``wd_in`` pins,
 and stage 2 in a strip along the south edge, next to the ``wd_out`` pins.
 Between them the bus runs on M5 and M7 in a corridor over the west column.
 The chip therefore places the host buffer north of the block and the flash
-interfaces south of it, and adds the stages to its write path. The stages
-have no reset, so a decoder reset never drops write data.
+interfaces south of it, and counts the two stages in its write path
+(``interface.rst`` gives their timing). The stages have no reset, so a
+decoder reset never drops write data.
 
 Scan
 ----
 
-The block has 16 scan chains, stitched after placement. Chain ``i`` runs
-from ``scan_in[i]`` to ``scan_out[i]``, and all 33 scan ports are on the
-west edge.
+The block has 16 scan chains, stitched after global placement. Chain ``i``
+runs from ``scan_in[i]`` to ``scan_out[i]``, and all 33 scan ports are on
+the west edge on M4.
 
 ==============  =====  =====  ================================================
 port            dir    width  use
 ==============  =====  =====  ================================================
 ``scan_en``     in     1      0 in func mode, held at 1 through shift
-``scan_in``     in     16     chain inputs, each with a buffer at its pin
+``scan_in``     in     16     chain inputs
 ``scan_out``    out    16     chain outputs
 ==============  =====  =====  ================================================
 
@@ -251,26 +265,30 @@ The tester shifts as follows:
 2. Both resets are released and then held high for the whole shift, so no
    register is cleared while the chains move.
 3. ``scan_en`` is held at 1. It selects the ``SI`` input of every scan flop
-   and opens every clock gate, so every chain shifts on each rising edge.
-4. ``scan_in`` is driven after each rising edge and ``scan_out`` strobed
-   before the next. The scan shift simulation (``make scan-shift``) drives
-   1 ns after the edge and strobes 1 ns before it.
+   and opens every clock gate through its test enable, so every chain
+   shifts on each rising edge.
+4. ``scan_in`` is driven after each rising edge and ``scan_out`` is strobed
+   before the next, within the shift budgets above. The scan shift
+   simulation (``make scan-shift``, ``tests/scan/``) drives 1 ns after the
+   edge and strobes 1 ns before the next.
 
 Every flop is in a chain except the first two stages of each reset
-synchronizer. The chains follow the flops' locations and differ in length by
-one flop at most. The ``ring_clk`` flops sit in the middle of chain 0 behind
+synchronizer. The ``ring_clk`` flops sit in the middle of chain 0 behind
 lockup latches, so both ends of every chain are ``core_clk`` flops and the
 scan ports are timed against ``core_clk``. Each stage passes its inverted
 output on, so a chain is inverted exactly when it holds an odd number of
-flops. The stitch writes each chain's length to its report
-(``3_scan_chains.rpt``). In run c1, for example, 13,012 flops formed chains
-0 to 3 of 814 flops (not inverted) and chains 4 to 15 of 813 (inverted),
-with two lockup latches. The chains of the current netlist will be those of
-the next routed run.
+flops. The current netlist has 13,113 scan flops, which the stitch divides
+into chains 0 to 8 of 820 flops (not inverted) and chains 9 to 15 of 819
+(inverted). The stitch writes each chain's length and its lockup latches to
+its report (``3_scan_chains.rpt``), so the test program takes the lengths
+from the report of the delivered database. The scan shift simulation checks
+the length and polarity of every chain on a placed or routed database.
 
 In shift mode ``scan_en`` is timed from ``core_clk`` like the other scan
-ports, with the clock gates' test enables as its endpoints. The constraints
-give no capture mode, and sign-off times func and shift only.
+ports, with the clock gates' test enables as its endpoints. The shift SDC
+holds the scan flops' ``SE`` pins at 1, so the paths from ``scan_en`` to
+them are not timed. The constraints give no capture mode, and sign-off times
+func and shift only.
 
 Power
 -----
@@ -279,10 +297,10 @@ The block is powered through its M9 straps, which are its VDD and VSS pins
 in the abstract. They run north to south, 1.6 um wide with 2.0 um between
 VDD and VSS, at a pitch of 10.8 um for each net. The chip feeds them at one
 point per net every 21.6 um along each strap, centred on the strap, the
-first 5.4 um from its south end. ``make power-sources`` writes these feed
-points from the floorplan into ``signoff/sungrebe_a0.toml`` and
-``signoff/sungrebe_b0.toml``, and sign-off's drop analysis uses exactly
-those points.
+first 5.4 um from its south end. ``make power-sources REV=a0`` (or ``b0``)
+writes these feed points from the floorplan into the ``[power]`` sources of
+``signoff/sungrebe_a0.toml`` or ``signoff/sungrebe_b0.toml``, and sign-off's
+drop analysis uses exactly those points.
 
 ========  ====================  ====================
 revision  VDD feed points       VSS feed points
@@ -291,70 +309,59 @@ A0        204 on 17 straps      216 on 18 straps
 B0        192 on 16 straps      204 on 17 straps
 ========  ====================  ====================
 
-The static drop of run r1 (A0) was 1.07% (7.5 mV) with these feed points,
-against a limit of 3% on each rail. Run r1 was made on the A0 floorplan
-before the lower tier was reordered. The drop of the current floorplan and
-the drop of B0 will come from their first routed sign-off runs.
+The static drop of A0 was measured with these feed points on the routed
+database of run r8: VDD 3.009% (21.1 mV), over the limit of
+``specification.rst``, and VSS 1.15%. The VDD figure comes from one rail
+just under the lower tier, where only 7 of the usual 35 via stacks fit, and
+the floorplan has since cut the row of that rail. The drop has not yet been
+measured again on a newer routed database, and the drop of B0 has not been
+measured.
 
 Revision B0
 -----------
 
-B0 removes a strip of 10.206 um along the whole east edge. The core is
-178.092 x 263.520 um and the die 182.412 x 267.840 um, against
-188.298 x 263.520 um and 192.618 x 267.840 um for A0. Both revisions share
-every macro location, so A0's extra width is free core east of its east
-macro column, and B0's power straps are A0's west of the strip.
+B0 removes a strip of 10.206 um along the whole east edge, and the outline
+table of ``specification.rst`` gives the core and die of both revisions.
+Both revisions share every macro location, so A0's extra width is free core
+east of its east macro column, and B0's power straps are A0's west of the
+strip.
 
 The pins follow one rule:
 
-- North and south pins keep their place and stay clear of the strip. In B0
-  each must lie at least one M5 pitch (0.048 um) west of the east edge, and
-  in practice they lie over the west column, far from it.
-- West pins keep their place.
+- No pin changes outside the east edge. North, south and west pins keep
+  their edge, layer and coordinates.
+- North and south pins stay clear of the strip. In B0 each must lie at least
+  one M5 pitch (0.048 um) west of the east edge, and in practice they lie
+  over the west column, far from it.
 - East pins keep their layer, their y, their order and their spacing, and
-  move west with the edge by exactly its shift, 10.206 um. The chip's
-  ``sr_`` routes therefore end that much further west in B0.
-- Nothing else changes. Both revisions have the same ports on the same
-  edges and layers.
+  move west with the edge by exactly the width of the strip. The chip's
+  ``sr_`` routes therefore end that much further west in B0. In A0 the east
+  pins are on M4 from y = 115.404 to 152.556 um at a pitch of 0.144 um.
+- Both revisions have the same ports on the same edges and layers.
 
 ``flow/pin_compare.py`` checks this rule on the pin lists of the two routed
-databases, which ``make pins REV=a0`` and ``make pins REV=b0`` write to
-``doc/pins_a0.csv`` and ``doc/pins_b0.csv``. ``make pin-compare`` runs it,
-and ``make pin-compare-test`` shows that it rejects a moved north pin, two
-swapped east pins and a missing port. The pin lists are not in the
-repository yet, because no routed B0 exists. The floorplan check of run g1
-compared the placed B0 with the placed A0 and found the north, south and
-west pins equal and the east pins in the same order.
+databases, and ``make pin-compare`` runs it on ``doc/pins_a0.csv`` and
+``doc/pins_b0.csv``. It takes each list's east edge at the centres of its
+east pins, half a pin length inside the die edge, so its clearance check errs
+on the safe side. ``make pin-compare-test`` shows that it rejects a moved
+north pin, two swapped east pins and a missing port. Before routing, the
+floorplan check of B0 holds its placed north, south and west pins to A0's
+places, and its east pins to A0's layer, y and distance from the east edge.
 
 Estimates that rest on typical SRAM views
 -----------------------------------------
 
 The fakeram macros have typical Liberty views only. Sign-off and the timing
-models use them at every corner, with a derate of 10% each way on the macro
-delays. These figures are therefore estimates:
+models use them at every corner, with the macro derate given under Corners
+and modes. These figures are therefore estimates:
 
 - every setup and hold figure of a path that starts or ends at an SRAM pin,
   at any corner and in either mode, and the lead of the SRAM clock pins that
   meets the macros' input hold,
 - every arc of the delivered timing models that passes through a macro,
-- the macros' share of the block's power (88.0 of 130.8 mW on the workload
-  in run r1).
+- the macros' share of the block's power (88.7 of 134.0 mW on the workload
+  in run r8).
 
 The drop analysis does not use the macros' views. It takes the assumed
 macro powers of ``specification.rst``, so the drop figure is an estimate
 for the macros as well.
-
-Status
-------
-
-Run r1 routed A0 to GDS and ran sign-off in full. Its verdict was SIGNOFF
-FAIL, and every failing item is a row of ``signoff/pending``. Among them are
-two that the chip team will meet directly: one port register (the
-pass-through's ``out_valid``) 59.8 ps from the mean arrival at SS against
-46.85 ps, and 14 ``scan_in`` ports without a buffer, which the stitch now
-adds. The RTL, the floorplan and the flow have changed since run r1. Runs r2
-(A0, to global route) and r3 (B0, to the clock tree) took the current design
-through the flow, and neither has a routed database
-(``runs/009-a0-b0-reworked-floorplan.rst``). The views, pin lists and
-sign-off figures of the current design will therefore come from the next
-routed runs of A0 and B0.

@@ -51,7 +51,7 @@ then on ``scan_en`` also drives the scan enable of every scan flop and the
 test enable of every clock gate that synthesis inferred, and chain ``i``
 runs from ``scan_in[i]`` to ``scan_out[i]``. Both ends of every chain are
 ``core_clk`` flops, which is why the scan ports are listed on that clock.
-``specification.rst`` describes the chains and the shift procedure.
+``integration.rst`` describes the chains and the shift procedure.
 
 Soft-read stream
 ----------------
@@ -160,9 +160,12 @@ without a response.
 
 The response header leaves within 12 ``ring_clk`` cycles of the request's
 data word, provided that ``core_clk`` runs and the core side of the crossing
-is serving requests. After a core reset it waits first (see Resets), and a
-request that arrives during that wait is answered once the wait is over, so
-the bound does not apply to it.
+is serving requests. The bound grows by one cycle for every cycle in which a
+word arrives at the node or a frame that the node is forwarding still lacks
+its data word, because the response cannot start then. After a core reset
+the core side waits first (see Resets), and a request that arrives during
+that wait is answered once the wait is over, so the bound does not apply to
+it.
 
 Registers
 ~~~~~~~~~
@@ -216,14 +219,13 @@ plain flop behind it takes the reset at the next rising ``core_clk`` edge, so
 from that edge on ``sr_tready`` and ``dec_tvalid`` are 0. A beat taken at the
 edge on which ``core_rst_n`` is first seen low still moves at the port and is
 discarded. The registers return to their reset values and the job in
-progress is cleared. The working
-copies keep their contents, which no later job sees, since every job takes
-new copies at its first beat.
+progress is cleared. The working copies keep their contents, which no later
+job sees, since every job takes new copies at its first beat.
 
 After ``core_rst_n`` rises, ``sr_tready`` rises just after the third rising
 ``core_clk`` edge, so the first beat can move at the fourth. That beat is
-beat 0 of a new job. ``dec_tvalid`` stays 0 until a new job has been loaded
-and decoded.
+beat 0 of a new job. ``dec_tvalid`` stays 0 until the first packet of a job
+loaded after the reset is ready, whether that job is decoded or misframed.
 
 The write-data pass-through is untouched by a core reset.
 

@@ -292,7 +292,8 @@ adec                     fakeram_256x64    1   aggressor decisions as read in th
 =======================  ================  ==  ==============================================
 
 The fakeram Liberty views are typical only, so every timing figure through a
-macro is an estimate, taken with the 10% derate of sign-off.
+macro is an estimate. ``integration.rst`` lists the figures concerned and the
+derate that sign-off applies.
 
 Clocks, resets and modes
 ------------------------
@@ -304,13 +305,13 @@ core_clk    core_clk    937 ps (func), 10 ns (shift)   8 ps hold, 30 ps setup
 ring_clk    ring_clk    10 ns (func and shift)         250 ps
 ==========  ==========  =============================  ================
 
-The clocks are asynchronous in func mode. Scan shift is run by the tester as
-follows. Both resets are released and then held high, ``scan_en`` is held at
-1, so that every scan flop takes its ``SI`` input and every clock gate is
-open, and both clocks run at the shift period in phase. No register is cleared
-during shift, and no flop captures its functional input, so the shift
-constraints time the chains (including the lockup latches between the domains)
-and leave out the hold of the functional paths between the two clocks.
+The clocks are asynchronous in func mode. In shift mode both run from the
+tester at the shift period in phase, ``scan_en`` is held at 1 and both resets
+are held inactive, so no register is cleared and no flop captures its
+functional input. The shift constraints therefore time the chains, including
+the lockup latches between the domains, and leave out the hold of the
+functional paths between the two clocks. ``integration.rst`` gives the shift
+procedure.
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
 asynchronously into a two-flop reset synchronizer in its own domain, followed
@@ -345,10 +346,9 @@ A later change of the netlist moves the utilization, not the outline. The
 first estimate of about 7,300 um2 would have given a core of about 171 um by
 239 um.
 
-Revision B0 removes a strip of 10.206 um along the whole east edge, so that
-the same cell area takes 48%. North, south and west pins keep their
-coordinates, so north and south pins stay clear of the strip from A0 on.
-East pins keep their order and spacing and move with the edge.
+Revision B0 removes a strip along the whole east edge, so that the same cell
+area takes 48%. Its pins follow the rule given in ``integration.rst``, which
+keeps the north and south pins of A0 clear of the strip.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -387,10 +387,6 @@ interface                                  edge    placement
 ``wd_out_``                                south   under the west column
 =========================================  ======  ===============================
 
-Stage 1 of the pass-through lies in a strip along the north edge and stage 2
-along the south edge, and the bus runs on M5 and M7 in a corridor over the
-west column.
-
 Power, clock tree and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -402,18 +398,21 @@ Macro power for the analysis is 4 mW per 256x256, 3 mW per 256x128 or 64x256
 and 2 mW per 256x64.
 
 ``core_clk`` enters the west window, and a trunk reaches the four port
-register banks and the core. Port registers lie within 47 ps (5% of the
-period) of the mean arrival. SRAM clock pins are taken from the register
-tree about 50 ps ahead of the flops' mean arrival, so that the fakerams'
-hold on about 2,800 inputs is met without delay cells.
+register banks and the core. Every port register must lie within 46.85 ps
+(5% of the func period) of the mean clock arrival. SRAM
+clock pins are taken from the register tree about 50 ps ahead of the flops'
+mean arrival, so that the fakerams' hold on about 2,800 inputs is met
+without delay cells.
 
 Scan has 16 chains over every flop except the first two stages of each reset
 synchronizer, which have an asynchronous clear and no scan twin. The chains
-are stitched after global placement in the order of the flops' locations and
-differ in length by one flop at most. The ``ring_clk`` flops sit in the middle
-of chain 0, with a lockup latch at each place where the chain passes between
-the clock domains, so both ends of every chain are ``core_clk`` flops. Each
-stage passes its ``QN`` output on, so a chain is inverted exactly when it
-holds an odd number of flops. The scan ports are declared in the RTL.
+are stitched after global placement, one clock-gate branch after another and
+each branch in the order of its flops' locations, so that few scan hops join
+two branches. Their lengths differ by one flop at most. The ``ring_clk``
+flops sit in the middle of chain 0, with a lockup latch at each place where
+the chain passes between the clock domains, so both ends of every chain are
+``core_clk`` flops. Each stage passes its ``QN`` output on, so a chain is
+inverted exactly when it holds an odd number of flops. The scan ports are
+declared in the RTL.
 
 Signal routing uses M1 to M7, and M8 and M9 carry power only.
