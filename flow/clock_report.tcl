@@ -66,6 +66,53 @@ proc clock_arrivals {clock_name} {
   return [summary $values]
 }
 
+# Late arrival of the rising clock at a pin, in ps, for each corner
+# A pin's arrival property gives the worst corner alone, so the corners are
+# read from the tags of the pin's paths.
+proc corner_arrivals {pin} {
+  get_property $pin arrival_max_rise
+  set arrivals [dict create]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+      continue
+    }
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {![dict exists $arrivals $corner] || $arrival > [dict get $arrivals $corner]} {
+      dict set arrivals $corner $arrival
+    }
+  }
+  $paths finish
+  return $arrivals
+}
+
+# Mean late arrival over a list of clock pins, for each corner
+proc corner_means {pins} {
+  set values [dict create]
+  foreach pin $pins {
+    dict for {corner arrival} [corner_arrivals $pin] {
+      dict lappend values $corner $arrival
+    }
+  }
+  return [dict map {corner list} $values {expr {[tcl::mathop::+ {*}$list] / [llength $list]}}]
+}
+
+# Clock pins of the flops of one clock
+proc flop_clock_pins {clock_name} {
+  set pins {}
+  foreach pin [get_pins */CLK] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] > 0 && [get_property [lindex $clocks 0] name] eq $clock_name} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Flops that meet a port through buffers and inverters alone
 # Registers on port paths: direction both, input (captures from an input
 # port) or output (launches to an output port).

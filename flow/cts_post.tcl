@@ -75,19 +75,38 @@ split_far_clock_leaves cts_post 20.0
 # Port register banks
 # Port budgets count from the flops' mean arrival, and a bank clocked late needs
 # a hold delay at every input, which the north and south strips have no room
-# for. Each ungated clock buffer or clock gate whose flops are mostly port
-# registers is moved to an earlier tap, so that its flops arrive about 25 ps
-# ahead of the mean. A bank that only captures from input ports (the
-# pass-through's stage 1 among them) is led by 25 ps, since its inputs' hold
-# budget of 0 counts from the mean too, and in run r7 global-route clock wires
-# made the north strip's registers up to 120 ps later than the tree's
-# estimate. Output banks were led by 10 ps up to run r8, whose routed
-# pass-through output bank then arrived 47 to 52 ps after the mean at
-# sign-off (limit 46.85), so they are led by 25 ps as well. Sign-off allows 46.85 ps from the mean, which the lead and the
-# bank's own spread must stay inside; the inputs' setup budget (937 - 420 ps)
-# pays for it. A second pass corrects the wire estimate of the first.
+# for. Each ungated clock buffer or clock gate of core_clk whose flops are
+# mostly port registers is moved to the ungated tap that brings its flops
+# closest to 25 ps ahead of the mean at the slow corner and at least 5 ps
+# ahead at the fast one. Input banks (the pass-through's stage 1 among them)
+# are led because their inputs' hold budget of 0 counts from the mean too, and
+# in run r7 global-route clock wires made the north strip's registers up to
+# 120 ps later than the tree's estimate. Output banks are led because run
+# r8's routed pass-through output bank, led by 10 ps here, arrived 47 to
+# 52 ps after the mean at sign-off. Sign-off allows 46.85 ps from the mean at
+# every corner, which the lead and the bank's own spread must stay inside, so
+# a tap that leads by more than 32 ps at either corner is taken only when no
+# other comes close.
+#
+# A tap reached over a long wire gains less at the fast corner than at the
+# slow one, because the wire's delay stays while the cells speed up. In run
+# r10 the slow corner's arrival plus 0.35 ps/um, from arrivals read before the
+# SRAM taps were added, took the pass-through's stage 1 bank from +26 to
+# -19 ps at the slow corner but only from +20 to -8 ps at the fast one. Each
+# tap is now judged at both corners by its own arrival and the Elmore delay
+# of M5 clock wire (0.0017 ps/um2 times the squared distance, plus 0.04 ps/um
+# for the driver and vias). A bank is either hung on the tap directly, which
+# costs 8 ps at the slow corner and 3 ps at the fast one for the gate's slower
+# input edge and the tap's added load, or fed by a BUFx12f of its own beside
+# the tap's driver (27 and 14 ps). Such a buffer keeps the long wire off the
+# tap net: in run r10, hanging the loader's gate directly on the chain that
+# feeds unload's tap made that bank 8 ps later. Both figures came within 3 ps
+# of run r10's timed trials up to 130 um. Every move also shifts the mean by
+# the bank's share of the flops, so the banks' choices are planned against
+# each other's shifts before any is made, and a later pass corrects what the
+# estimate missed.
 set port_lead 25.0
-set input_port_lead 25.0
+set port_lead_limit 32.0
 set ports [dict create]
 foreach name [port_registers] {
   dict set ports $name 1
@@ -96,81 +115,225 @@ set output_ports [dict create]
 foreach name [port_registers output] {
   dict set output_ports $name 1
 }
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
-  set flop_mean [lindex [clock_arrivals core_clk] 1]
-  set moved 0
-  foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {[string match ICG* $master_name]} {
-      set input [$inst findITerm CLK]
-    } elseif {[string match BUF* $master_name] && [regexp {^(clkbuf|delaybuf)_.*core_clk} [$inst getName]]} {
-      set input [$inst findITerm A]
-    } else {
-      continue
-    }
-    if {[$input getNet] eq "NULL" || [llength [gating_cells $input]] > 0} {
-      continue
-    }
+set flop_pins [flop_clock_pins core_clk]
 
-    # A buffer is moved only where it drives flops alone, so that no flop
-    # moves twice in one pass.
-    if {[string match BUF* $master_name]} {
-      set flops_only 1
-      foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$load isOutputSignal] && ![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
-          set flops_only 0
-        }
-      }
-      if {!$flops_only} {
-        continue
+# Distance from the lead at the slow corner, a fast corner less than 5 ps
+# ahead at twice that, and nearby taps preferred at 0.1 ps/um
+proc bank_cost {offsets distance lead limit} {
+  set cost [expr {abs([dict get $offsets slow] + $lead) + 2.0 * max(0.0, [dict get $offsets fast] + 5.0) + 0.1 * $distance}]
+  dict for {corner offset} $offsets {
+    if {$offset < -$limit} {
+      set cost [expr {$cost + 100.0}]
+    }
+  }
+  return $cost
+}
+
+# The buffer that feeds a bank's gate alone, or NULL
+proc bank_buffer {input} {
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match port_bank_buffer_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc format_corners {values {format %+.1f}} {
+  return [join [lmap {corner value} $values {format "%s $format" $corner $value}] ", "]
+}
+
+# Bank drivers
+set banks {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    set input [$inst findITerm CLK]
+  } elseif {[string match BUF* $master_name] && [regexp {^(clkbuf|delaybuf)_.*core_clk} [$inst getName]]} {
+    set input [$inst findITerm A]
+  } else {
+    continue
+  }
+  if {[$input getNet] eq "NULL" || [llength [gating_cells $input]] > 0} {
+    continue
+  }
+  set input_pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+  if {"core_clk" ni [lmap clock [get_property $input_pin clocks] {get_property $clock name}]} {
+    continue
+  }
+
+  # A buffer is moved only where it drives flops alone, so that no flop
+  # moves with two banks.
+  if {[string match BUF* $master_name]} {
+    set flops_only 1
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isOutputSignal] && ![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+        set flops_only 0
       }
     }
-    set sinks [clock_sinks $inst]
-    set port_count 0
-    set output_count 0
-    set arrivals {}
-    foreach sink $sinks {
-      if {[dict exists $ports [$sink getName]]} {
-        incr port_count
-      }
-      if {[dict exists $output_ports [$sink getName]]} {
-        incr output_count
-      }
-      lappend arrivals [get_property [get_pins [$sink getName]/CLK] arrival_max_rise]
-    }
-    if {[llength $sinks] < 4 || 2 * $port_count < [llength $sinks]} {
+    if {!$flops_only} {
       continue
     }
-    set lead [expr {$output_count == 0 ? $input_port_lead : $port_lead}]
-    set shift [expr {[lindex [summary $arrivals] 1] - ($flop_mean - $lead)}]
-    if {$shift < 15.0} {
+  }
+  set sinks [clock_sinks $inst]
+  set port_count 0
+  foreach sink $sinks {
+    if {[dict exists $ports [$sink getName]]} {
+      incr port_count
+    }
+  }
+  if {[llength $sinks] < 4 || 2 * $port_count < [llength $sinks]} {
+    continue
+  }
+  lappend banks [list $inst $input $input_pin [lmap sink $sinks {get_pins [$sink getName]/CLK}] $port_count]
+}
+
+set edge_delays {slow 8.0 fast 3.0}
+set buffer_delays {slow 27.0 fast 14.0}
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set bank_buffer_index 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set means [corner_means $flop_pins]
+  set bank_taps {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_.*core_clk} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
-    set input_arrival [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] arrival_max_rise]
-    set target [expr {$input_arrival - $shift}]
+    if {[llength [gating_cells [$inst findITerm A]]] > 0} {
+      continue
+    }
+    set arrivals [corner_arrivals [get_pins [$inst getName]/Y]]
+    lappend bank_taps [list [[$inst findITerm Y] getNet] $arrivals {*}[$inst getLocation] $inst]
+  }
+
+  # Each bank's offsets and the shift that each tap gives it, direct or
+  # through a buffer of its own beside the tap's driver
+  set states {}
+  foreach bank $banks {
+    lassign $bank inst input input_pin sink_pins
+    set arrivals [corner_means $sink_pins]
+    set offsets [dict map {corner arrival} $arrivals {expr {$arrival - [dict get $means $corner]}}]
+    set input_arrivals [corner_arrivals $input_pin]
+    set current [list [$input getNet] direct]
+    set bank_buffer [bank_buffer $input]
+    if {$bank_buffer ne "NULL"} {
+      set current [list [[$bank_buffer findITerm A] getNet] buffered]
+    }
     lassign [$inst getLocation] inst_x inst_y
-    set best_cost 1e9
-    set best_net NULL
-    foreach tap $taps {
-      lassign $tap net arrival x y driver
-      if {$net eq [$input getNet] || $driver eq $inst} {
+    set options {}
+    foreach tap $bank_taps {
+      lassign $tap net tap_arrivals x y driver
+      if {$driver eq $inst} {
         continue
       }
       set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
-      set cost [expr {abs($arrival + 0.35 * $distance - $target) + 0.1 * $distance}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best_net $net
+      set wire [expr {0.0017 * $distance * $distance + 0.04 * $distance}]
+      foreach {feed delays} [list direct $edge_delays buffered $buffer_delays] {
+        if {[list $net $feed] eq $current} {
+          lappend options [list $net $feed $distance {slow 0.0 fast 0.0} $driver]
+          continue
+        }
+        lappend options [list $net $feed $distance [dict map {corner arrival} $tap_arrivals {
+          expr {$arrival + $wire + [dict get $delays $corner] - [dict get $input_arrivals $corner]}
+        }] $driver]
       }
     }
-    if {$best_net ne "NULL"} {
-      $input disconnect
-      $input connect $best_net
-      incr moved
+    lappend states [list $offsets [expr {double([llength $sink_pins]) / [llength $flop_pins]}] $options $current]
+  }
+
+  # Plan
+  # Each bank takes the best tap against the mean that the other banks'
+  # planned moves leave, over three rounds. A move must gain 3 ps.
+  set plan [lrepeat [llength $banks] {}]
+  for {set round 0} {$round < 3} {incr round} {
+    for {set index 0} {$index < [llength $banks]} {incr index} {
+      lassign [lindex $states $index] offsets share options current
+      set drift {slow 0.0 fast 0.0}
+      for {set other 0} {$other < [llength $banks]} {incr other} {
+        if {$other != $index && [llength [lindex $plan $other]] > 0} {
+          set other_share [lindex $states $other 1]
+          set other_shifts [lindex $plan $other 3]
+          set drift [dict map {corner value} $drift {expr {$value + $other_share * [dict get $other_shifts $corner]}}]
+        }
+      }
+      set best {}
+      set best_cost 1e9
+      foreach option $options {
+        lassign $option net feed distance shifts driver
+        set estimate [dict map {corner offset} $offsets {
+          expr {$offset - [dict get $drift $corner] + (1.0 - $share) * [dict get $shifts $corner]}
+        }]
+        set cost [bank_cost $estimate $distance $port_lead $port_lead_limit]
+        if {[list $net $feed] ne $current} {
+          set cost [expr {$cost + 3.0}]
+        }
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $net $feed $distance $shifts $estimate $driver]
+        }
+      }
+      lset plan $index $best
     }
   }
+
+  set moved 0
+  for {set index 0} {$index < [llength $banks]} {incr index} {
+    lassign [lindex $banks $index] inst input
+    lassign [lindex $plan $index] net feed distance shifts estimate driver
+    set current [lindex $states $index 3]
+    if {[list $net $feed] eq $current} {
+      continue
+    }
+    puts [format "cts_post: pass %d: %s from %s (%s) to %s (%s, %.1f um) at %s ps from the mean, expected %s" \
+      $pass [$inst getName] [[lindex $current 0] getName] [lindex $current 1] [$net getName] $feed $distance \
+      [format_corners [lindex $states $index 0]] [format_corners $estimate]]
+    set bank_buffer [bank_buffer $input]
+    if {$feed eq "buffered"} {
+      if {$bank_buffer eq "NULL"} {
+        set bank_buffer [odb::dbInst_create $block $buffer_master port_bank_buffer_$bank_buffer_index]
+        set bank_net [odb::dbNet_create $block port_bank_clock_$bank_buffer_index]
+        $bank_net setSigType CLOCK
+        [$bank_buffer findITerm Y] connect $bank_net
+        $input disconnect
+        $input connect $bank_net
+        incr bank_buffer_index
+      }
+      set buffer_input [$bank_buffer findITerm A]
+      if {[$buffer_input getNet] ne "NULL"} {
+        $buffer_input disconnect
+      }
+      $buffer_input connect $net
+      lassign [$driver getLocation] driver_x driver_y
+      $bank_buffer setLocation [expr {$driver_x + $dbu}] $driver_y
+      $bank_buffer setPlacementStatus PLACED
+    } else {
+      $input disconnect
+      $input connect $net
+      if {$bank_buffer ne "NULL"} {
+        set bank_net [[$bank_buffer findITerm Y] getNet]
+        odb::dbInst_destroy $bank_buffer
+        odb::dbNet_destroy $bank_net
+      }
+    }
+    incr moved
+  }
+
+  estimate_parasitics -placement
+  set means [corner_means $flop_pins]
+  puts "cts_post: after pass $pass, flop mean arrival [format_corners $means %.1f] ps"
+  foreach bank $banks {
+    lassign $bank inst input input_pin sink_pins port_count
+    set arrivals [corner_means $sink_pins]
+    set offsets [dict map {corner arrival} $arrivals {expr {$arrival - [dict get $means $corner]}}]
+    puts [format "cts_post: after pass %d: %s (%d flops, %d port) on %s, mean arrival %s, %s ps from the mean" \
+      $pass [$inst getName] [llength $sink_pins] $port_count [[$input getNet] getName] \
+      [format_corners $arrivals %.1f] [format_corners $offsets]]
+  }
   puts "cts_post: pass $pass moved $moved port register clock drivers"
+  if {$moved == 0} {
+    break
+  }
 }
 
 # Single port registers outside the window
