@@ -349,7 +349,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # pass-through's stage 1 flops, up to 61 onto one leaf, and the north-west
 # strip then overflowed through 90 rounds of global route. Below the mean,
 # where the input banks are led, a register counts as outside only beyond
-# -45 ps.
+# -45 ps. An ungated register can also take an ungated tap of the trunk
+# within 40 um, because the ungated leaves in the strips arrive late: in run
+# r10 the best leaf within reach left stage_valid 76 ps after the mean. A
+# register moves only where the estimate beats its present arrival.
 estimate_parasitics -placement
 set flop_mean [lindex [clock_arrivals core_clk] 1]
 set input_ports [dict create]
@@ -372,11 +375,16 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {!$drives_flops} {
+  set gates [gating_cells [$inst findITerm A]]
+  if {$drives_flops} {
+    set reach 20.0
+  } elseif {[llength $gates] == 0 && [string match *core_clk [$inst getName]]} {
+    set reach 40.0
+  } else {
     continue
   }
   set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-  lappend leaves [list $net $arrival {*}[$inst getLocation] [gating_cells [$inst findITerm A]]]
+  lappend leaves [list $net $arrival {*}[$inst getLocation] $gates $reach]
 }
 set moved 0
 set leaf_moves [dict create]
@@ -398,15 +406,15 @@ foreach name [dict keys $ports] {
   set clock_iterm [$inst findITerm CLK]
   set gates [gating_cells $clock_iterm]
   lassign [$inst getLocation] inst_x inst_y
-  set best_cost 1e9
+  set best_cost [expr {abs($offset + $flop_mean - $target)}]
   set best_net NULL
   foreach leaf $leaves {
-    lassign $leaf net arrival x y leaf_gates
+    lassign $leaf net arrival x y leaf_gates reach
     if {$leaf_gates ne $gates} {
       continue
     }
     set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
-    if {$distance > 20.0 || ([dict exists $leaf_moves $net] && [dict get $leaf_moves $net] >= 2)} {
+    if {$distance > $reach || ([dict exists $leaf_moves $net] && [dict get $leaf_moves $net] >= 2)} {
       continue
     }
     set cost [expr {abs($arrival + 0.35 * $distance - $target) + 0.1 * $distance}]
