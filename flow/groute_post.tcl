@@ -21,6 +21,14 @@ proc report_repair {label} {
 }
 
 report_repair "before repair"
+if {[file exists $::global_route_congestion_report]} {
+  set channel [open $::global_route_congestion_report]
+  set overflow [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  puts "groute_post: $overflow overflowing global-route edges left after the first route"
+} else {
+  puts "groute_post: the router wrote no congestion report"
+}
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/groute_post_setup.rpt
 report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format end \
   > $::env(REPORTS_DIR)/groute_post_hold.rpt

@@ -3,6 +3,10 @@
 # groute_post.tcl repairs instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/groute_pre.tcl
+# The route may end with overflow, which groute_post.tcl reports, so that a
+# few overflowing edges go to the detailed router instead of ending the stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+	-allow_congestion
 export POST_GLOBAL_ROUTE_TCL = flow/groute_post.tcl
 
 # Final report
