@@ -15,3 +15,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "groute_pre: non-default rule taken off $ndr_nets clock nets"
+
+# Incremental routes with overflow allowed
+# The stock stage ends with an incremental route (around its power recovery)
+# that is not given -allow_congestion, so a first route that ended with
+# overflow then stops the stage with GRT-0116, as A0's did in run r10 after
+# 42 minutes of routing. Every incremental route of the stage allows it.
+if {[info commands global_route_stock] eq ""} {
+  rename global_route global_route_stock
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list global_route_stock {*}$args]
+  }
+}
