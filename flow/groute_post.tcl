@@ -20,6 +20,7 @@ proc report_repair {label} {
     [expr {1e12 * [sta::worst_slack_cmd min]}] [llength [[ord::get_db_block] getInsts]]]
 }
 
+set ::sungrebe_skip_incremental 0
 report_repair "before repair"
 if {[file exists $::global_route_congestion_report]} {
   set channel [open $::global_route_congestion_report]

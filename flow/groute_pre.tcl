@@ -16,16 +16,24 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "groute_pre: non-default rule taken off $ndr_nets clock nets"
 
-# Incremental routes with overflow allowed
-# The stock stage ends with an incremental route (around its power recovery)
-# that is not given -allow_congestion, so a first route that ended with
-# overflow then stops the stage with GRT-0116, as A0's did in run r10 after
-# 42 minutes of routing. Every incremental route of the stage allows it.
+# No incremental route around power recovery
+# The stock stage ends with an incremental route around its power recovery,
+# which is off here (RECOVER_POWER = 0), so that route has nothing to do. Run
+# after a first route that ended with overflow, it stops the stage with
+# GRT-0116 unless it allows congestion, and with -allow_congestion it leaves
+# no routes for the parasitics estimate that follows (EST-0005): A0's route
+# of run r10 ended both ways after 42 minutes of routing. The two calls are
+# skipped until groute_post.tcl, whose own repairs route incrementally.
+if {$::env(RECOVER_POWER) != 0} {
+  error "groute_pre: RECOVER_POWER is $::env(RECOVER_POWER), but the stage skips its incremental route"
+}
+set ::sungrebe_skip_incremental 1
 if {[info commands global_route_stock] eq ""} {
   rename global_route global_route_stock
   proc global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {$::sungrebe_skip_incremental && ("-start_incremental" in $args || "-end_incremental" in $args)} {
+      puts "groute_pre: global_route $args skipped"
+      return
     }
     uplevel 1 [list global_route_stock {*}$args]
   }
