@@ -268,3 +268,87 @@ working build at the same commit.
      - 103,512
      -
      - ``013-a0-eco-and-causes.rst``
+   * - r10
+     - ``6a617da``
+     - a0
+     - rebuild from synthesis, first tree: port buffers left far from their pins by global placement
+     - -148.3 (placement parasitics)
+     - -32,100.3
+     - -45.8
+     -
+     -
+     -
+     -
+     - ``014-a0-b0-rebuild-and-north-strip.rst``
+   * - r10
+     - ``22cac33``
+     - a0
+     - tree with the port buffers at their pins; global route, clock rules kept: no convergence in 30 rounds, a second cycle begun (stopped)
+     - -23.9 (placement parasitics)
+     - -801.2
+     - -64.2
+     - 90 at round 25
+     -
+     - 101,968
+     -
+     - ``014-a0-b0-rebuild-and-north-strip.rst``
+   * - r10
+     - ``22cac33``
+     - b0
+     - tree; global route, clock rules kept: no convergence in 30 rounds, a second cycle begun (stopped)
+     - -21.2 (placement parasitics)
+     - -917.2
+     - -68.1
+     - 44 at round 25
+     -
+     - 101,021
+     -
+     - ``014-a0-b0-rebuild-and-north-strip.rst``
+   * - r10
+     - ``8820c9e``, ``c5da1f7``
+     - a0
+     - global route with the clock rules off, overflow allowed: stage stopped after the route (GRT-0116, then EST-0005)
+     -
+     -
+     -
+     - 78 at round 25
+     -
+     -
+     -
+     - ``014-a0-b0-rebuild-and-north-strip.rst``
+   * - r10
+     - ``efec441``
+     - b0
+     - tree with port banks placed at both corners
+     - -18.2 (placement parasitics)
+     - -842.7
+     - -48.3
+     -
+     -
+     - 100,925
+     -
+     - ``014-a0-b0-rebuild-and-north-strip.rst``
+   * - r10
+     - ``53c78c4``
+     - a0
+     - global route of the same tree, clock rules off, idle incremental route skipped: 30 rounds, stage stopped at EST-0005 after antenna repair
+     -
+     -
+     -
+     - 88
+     -
+     -
+     -
+     - ``014-a0-b0-rebuild-and-north-strip.rst``
+   * - r10
+     - ``ca550fc``
+     - b0
+     - global route of the ``efec441`` tree: no overflow after 23 rounds, no repair (global-route parasitics); detailed route started
+     - -636.5
+     - -97,507.1
+     - -115.5
+     - 0
+     -
+     - 100,925
+     -
+     - ``014-a0-b0-rebuild-and-north-strip.rst``

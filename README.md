@@ -15,10 +15,11 @@ across a hierarchy is needed.
 
 ## Status
 
-The block is not signed off. The best routed database is A0 of run r8
-(flow of commit `505778b`, `runs/012-a0-b0-hold-at-the-tree.rst`); B0 has
-not passed global route. What stands, as of the commit that last changed
-`runs/013-a0-eco-and-causes.rst`:
+The block is not signed off. The latest sign-off run is that of A0 in run
+r8 (flow of commit `505778b`, `runs/012-a0-b0-hold-at-the-tree.rst`), whose
+rows `signoff/pending` holds; no database of the present flow has been
+routed. What stands, as of the commit that last changed
+`runs/014-a0-b0-rebuild-and-north-strip.rst`:
 
 - A0, run r8: global route with no overflow, detailed route with no
   violation (8 passes, 2 h 41 min, 41.6 GB), GDS. The sign-off command run
@@ -30,29 +31,39 @@ not passed global route. What stands, as of the commit that last changed
   from the RTL are open (`runs/signoff.csv`).
 - ECO on r8's routed A0 (run r9, record 013): on extracted parasitics its
   repair closes setup (-339.2 ps to 0, by sizing and threshold voltage) and
-  leaves fast hold at -43.4 ps (71 endpoints) and 252 to 337 slew pins, but
-  its detailed route stops on flops' scan-enable pins without an access
-  point (`DRT-1231`), also when their nets are left as routed. The ECO stage
-  now routes all scan-enable nets again; that version has not run. No
-  ECO'd database and no sign-off run of one exist.
-- The causes of four of those misses are found (record 013): the rtl
-  difference is Yosys folding the sequencer's `lookup_token` register into
-  the base-matrix table's read port and dropping four constant bits of
-  `last_frame` (both now changed in the RTL, whose synthesized netlist
-  passes sign-off's rtl check); the clock slew comes from H-tree leaf
-  drivers that the tree builder leaves at branch points up to 56 um from
-  their flops (25 over 20 um); the VDD drop sits on one rail under the lower
-  tier, which stands 0.03 um above it with 7 of its 35 via stacks; and most
-  of the port-skew misses are the pass-through's output flops, 47 to 52 ps
-  after the mean once routed. The floorplan now cuts that row (commit
-  `9389d48`); the clock-slew and port-skew fixes are not yet made, and none
-  of the fixes is yet in a routed run.
-- B0: its global route did not converge in r8 (the west half of the north
-  pass-through strip about 96% full) nor in r9 with the pass-through flops
-  spread over the strip (178 overflow after 30 rounds, mostly at the south
-  end of the channel between the Q stacks). The spread also put the stage
-  flops up to 138 um from their pins, so the floorplan is back to r8's
-  strip. B0 has no routed database.
+  leaves fast hold at -43.4 ps (71 endpoints), but its detailed route
+  stopped on flops' scan-enable pins without an access point (`DRT-1231`).
+  The ECO stage now routes every scan-enable net again; that version has
+  not run, since no routed database of the present flow exists.
+- Run r10 (record 014) rebuilt A0 and B0 from an empty build with the
+  changes made since r8: the RTL's table register and `last_iteration`,
+  the cut row under the lower tier, port buffers moved to their pins after
+  global placement (A0's first placement had left 72 `wd_out` buffers up to
+  288 um away, -143.4 ps), a buffer at every `scan_out` port, a buffer at the
+  flops of each far clock leaf (24 on A0, 15 on B0), output banks led by
+  25 ps, port banks placed by their arrival at both corners, and no repair
+  at global route (the ECO stage repairs on extracted parasitics instead).
+  After the tree, on placement parasitics: A0 setup -23.9 ps (152
+  endpoints) and hold -64.2 ps (38), before the port-bank change; B0 with
+  it -18.2 ps (150) and -48.3 ps (14), with every port register within
+  46.85 ps of the mean at both corners on the tree's estimate.
+- Global route of both revisions overflows in the north pass-through strip,
+  whose west half is 94 to 98% full after the tree, 22 to 45% of it HB
+  delay cells: two HB4 at every `wd_in` input (46 to 103 ps over the hold
+  margin once both are in) and more on the stage 1 scan hops. With the
+  clock nets' non-default rules kept, the router dropped them one net at a
+  time and restarted its 30 rounds; they are now taken off before the
+  route, the route may end with overflow, and the stock stage's idle
+  incremental route, which stopped A0's stage twice, is skipped.
+  B0's tree with the port-bank change then routed globally with no
+  overflow after 23 rounds (1,357 s), B0's first; setup on its global-route
+  parasitics is -636.5 ps (1,793 endpoints), with no repair at that stage.
+  A0's tree, without the port-bank change, still ended with 88 overflowing
+  edges, and the stock stage then stopped at its parasitics estimate after
+  antenna repair (`EST-0005`), so A0 has no global-route database.
+- The causes of r8's other misses found in record 013 are fixed in the
+  flow (rtl, clock slew, VDD drop row, port skew, `scan_out` buffers), none
+  yet in a routed run.
 - Function: the reference model writes the vectors and the RTL matches it
   bit for bit: sign-off's `bench` passes all runs, `coverage` passes (100%
   of lines, 99.7% of branches), and `mutants` catches 28 of 30 (the two
@@ -71,6 +82,9 @@ not passed global route. What stands, as of the commit that last changed
   and the reason.
 - CI synthesizes, scan-inserts and places A0 from a clean clone, and
   `signoff run --early` and the floorplan check pass on the placed database.
+- Pin lists of both revisions are in `doc/pins_a0.csv` (from r8's routed
+  A0) and `doc/pins_b0.csv` (from B0's tree database of run r10; pins are
+  fixed at the floorplan), and `make pin-compare` passes on them.
 - Specification, interface, integration notes, floorplan derivation and the
   design review table are in `doc/`.
 
@@ -78,17 +92,18 @@ Open:
 
 - Every failing item of r8's sign-off above; `signoff/pending` holds the
   rows of r8's sign-off run.
-- The ECO on the routed A0 (above), and a rebuild of A0 with the fixes made
-  since r8 (the RTL's table register, the cut row under the lower tier, the
-  ECO stage), none of which has been through a routed run.
-- B0's global and detailed route, GDS and sign-off.
+- A0's global route without overflow: its tree with the port-bank change,
+  then, if it still overflows, room in the north strip's west end (more
+  rows there) and hold repair in steps smaller than an HB4 on the input
+  paths. A route that ends with overflow cannot finish the stock stage.
+- Detailed route, ECO, GDS and sign-off of both revisions with the present
+  flow. The ECO stage's detailed route has never finished.
 - A clean `make signoff` of both revisions within one session: global route
-  took 2 h 20 min on A0 and 3 h on B0 (no convergence), detailed route
-  2 h 41 min on A0, sign-off 43 min; the two detailed routes cannot run
-  side by side in 48 GB.
-- The hand-off views, pin lists and pin comparison have scripts
-  (`flow/views.mk`, `flow/pin_list.tcl`, `flow/pin_compare.py`) but no run
-  on final databases of both revisions; release 1.0 is not made.
+  of A0 takes about 45 minutes without repair, detailed route took 2 h 41 min
+  in r8 and sign-off 43 min, and two detailed routes cannot run side by
+  side in 48 GB.
+- The hand-off views have scripts (`flow/views.mk`) but no run on final
+  databases of both revisions; release 1.0 is not made.
 - A weakness found while building the parity run: a codeword that converges
   but keeps one unsatisfied check row can fall apart in the next iterations
   (one wrong bit at frame 20, about 8,300 by frame 37 in the model with steep
@@ -135,7 +150,10 @@ routed database.
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 
-CI (`.ci/run`) took 20 min 21 s in a clean clone of commit `ac0ca16`
+CI (`.ci/run`) took 20 min 15 s in a clean clone of commit `755c224` and
+24 min 49 s in one of commit `ca550fc` (run r10, each while two global
+routes ran on the machine; placement alone took 13 minutes at four threads in
+the build of that run). It took 20 min 21 s in a clean clone of commit `ac0ca16`
 (1,221 s, all five stages passing) on a machine with no other runs. Its
 longest path is synthesis (about 3.5 minutes), floorplan and placement
 (about 11 minutes in run r2) and the early sign-off checks (about 4
