@@ -189,3 +189,23 @@ at this stage (A0 of run r8: -439.7 ps before its repair), for the ECO stage
 to take up on extracted parasitics with sizing alone, which has not been
 tried from that far. B0's detailed route started from this database at
 01:59 at fourteen threads.
+
+B0's first detailed route
+-------------------------
+
+B0's detailed route (``make route REV=b0``, fourteen threads, 20 passes at
+most) ran from 01:59 for 1 h 9 min 35 s of stage time, up to 40.1 GB, and
+stopped at its pass limit with one violation::
+
+    pass          0      1      2     3    4    5    6   7   8  ... 12 ... 16 ... 20
+    violations 56912  14062  12424  1019  337  208  104  98  25      2      1      1
+
+    violation type: Metal Spacing
+        srcs: net:core.q_v0_read_data\[145\] inst:q_v0.macro
+        bbox = (71.1000, 6.2240) - (71.1180, 6.2400) on Layer M3
+
+Wire: 1,398,431 um and 1,316,500 vias. The pass count and time are well under
+A0's of run r8 (8 passes to zero, 2 h 41 min), but the last violation, an
+M3 spacing at the bottom edge of ``q_v0`` where one of its read-data pins
+leaves, stayed through the last eight passes. The ECO stage started on this
+database at 03:09.

@@ -352,3 +352,15 @@ working build at the same commit.
      - 100,925
      -
      - ``014-a0-b0-rebuild-and-north-strip.rst``
+   * - r10
+     - ``ca550fc``
+     - b0
+     - detailed route: 20 passes (the limit), 1 h 10 min, 40.1 GB
+     -
+     -
+     -
+     -
+     - 1
+     -
+     -
+     - ``014-a0-b0-rebuild-and-north-strip.rst``

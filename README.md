@@ -61,6 +61,10 @@ routed. What stands, as of the commit that last changed
   A0's tree, without the port-bank change, still ended with 88 overflowing
   edges, and the stock stage then stopped at its parasitics estimate after
   antenna repair (`EST-0005`), so A0 has no global-route database.
+- B0's detailed route from that database: 20 passes (its limit) in
+  1 h 10 min at fourteen threads, 40.1 GB, one M3 spacing violation left at
+  the bottom edge of `q_v0` where a read-data pin leaves. No ECO, final
+  stage or sign-off of it is recorded yet.
 - The causes of r8's other misses found in record 013 are fixed in the
   flow (rtl, clock slew, VDD drop row, port skew, `scan_out` buffers), none
   yet in a routed run.
