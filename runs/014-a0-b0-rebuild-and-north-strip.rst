@@ -209,3 +209,34 @@ A0's of run r8 (8 passes to zero, 2 h 41 min), but the last violation, an
 M3 spacing at the bottom edge of ``q_v0`` where one of its read-data pins
 leaves, stayed through the last eight passes. The ECO stage started on this
 database at 03:09.
+
+ECO on B0's routed database
+---------------------------
+
+The ECO stage (``make eco REV=b0``, fourteen threads) read the extracted
+parasitics of B0's routed database and repaired::
+
+    before    slow setup -664.6 ps (2,311), slow hold -58.8 ps (231),
+              fast hold -62.1 ps (281), 1,708 slew pins, 36 capacitance pins
+    repaired  slow setup  -20.8 ps (13),    slow hold -85.4 ps (1),
+              fast hold -73.0 ps (31),  645 slew pins, 2 capacitance pins
+
+repair_design inserted 260 buffers and resized 95 cells; setup repair, by
+sizing and threshold voltage only, resized 2,313 cells (1,522 up, 791 Vt
+swaps); hold repair added one buffer and ``hold_chains`` 32 cells, leaving 70
+endpoints (macro pins or under 180 ps of setup slack). In all 1,117 cells
+were added, 1,009 changed width, and 4,511 nets went back to the router,
+the 298 scan-enable nets among them.
+
+Its detailed route stopped 40% into its first pass (16,310 violations open)
+on a pin without access point, this time a data pin of a lane flop::
+
+    [ERROR DRT-1231] Pin core.g_lane\[10\].lane.final_row\[26\]$_DFFE_PP_/D does not have access point
+
+The stage's retry removed that pin's net wires and started the route again
+at 03:33; at the time of this record it was in its first pass again. So
+routing every scan-enable net afresh did not end the access-point stops: they
+move to other pins near the ECO's changes. The two fixes still open are to
+keep the legalized cells of an ECO off the sites next to unchanged flops'
+pins, or to route the ECO's changes on the global-route database before the
+detailed route instead of after it.

@@ -364,3 +364,15 @@ working build at the same commit.
      -
      -
      - ``014-a0-b0-rebuild-and-north-strip.rst``
+   * - r10
+     - ``ca550fc``
+     - b0
+     - ECO on the routed database: repair on extracted parasitics, detailed route stopped on DRT-1231 at a lane flop's D pin
+     - -20.8 (the ECO's own timing after repair)
+     -
+     - -73.0 (fast, the ECO's own timing)
+     -
+     -
+     - +1,117 cells
+     -
+     - ``014-a0-b0-rebuild-and-north-strip.rst``

@@ -63,8 +63,12 @@ routed. What stands, as of the commit that last changed
   antenna repair (`EST-0005`), so A0 has no global-route database.
 - B0's detailed route from that database: 20 passes (its limit) in
   1 h 10 min at fourteen threads, 40.1 GB, one M3 spacing violation left at
-  the bottom edge of `q_v0` where a read-data pin leaves. No ECO, final
-  stage or sign-off of it is recorded yet.
+  the bottom edge of `q_v0` where a read-data pin leaves. The ECO on it
+  repaired setup from -664.6 ps (2,311 endpoints) to -20.8 ps (13) on
+  extracted parasitics, fast hold to -73.0 ps (31) and slew from 1,708 to
+  645 pins, but its detailed route stopped again on a pin without access
+  point (`DRT-1231`), now a lane flop's D pin, with every scan-enable net
+  routed afresh. No final stage or sign-off of B0 exists.
 - The causes of r8's other misses found in record 013 are fixed in the
   flow (rtl, clock slew, VDD drop row, port skew, `scan_out` buffers), none
   yet in a routed run.
