@@ -234,9 +234,12 @@ on a pin without access point, this time a data pin of a lane flop::
     [ERROR DRT-1231] Pin core.g_lane\[10\].lane.final_row\[26\]$_DFFE_PP_/D does not have access point
 
 The stage's retry removed that pin's net wires and started the route again
-at 03:33; at the time of this record it was in its first pass again. So
-routing every scan-enable net afresh did not end the access-point stops: they
-move to other pins near the ECO's changes. The two fixes still open are to
+at 03:33. It passed the point of the stop: its first pass ended with 74,017
+violations and its second with 21,710 (the ECO's route checks the whole
+block, so these counts are not those of the changed nets alone), and it was
+in its third pass at 04:12, when this record was written; whether it ends
+clean is not known. Routing every scan-enable net afresh did not prevent the
+access-point stop, which moved to another pin near the ECO's changes. The two fixes still open are to
 keep the legalized cells of an ECO off the sites next to unchanged flops'
 pins, or to route the ECO's changes on the global-route database before the
 detailed route instead of after it.
