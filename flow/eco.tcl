@@ -20,6 +20,21 @@ set ::clock_tree_built 1
 log_cmd read_sdc [expr {[env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : $::env(SDC_FILE)}]
 set_propagated_clock [all_clocks]
 
+# Scan inputs: shift-mode hold
+# The flow's SDC leaves scan_in false, as nothing travels on it in functional
+# mode. In shift mode the tester drives it from the registers' mean clock
+# arrival with no hold margin, and on B0's routed database of run r11 the
+# first flop of five chains sat on leaves late enough that sign-off's shift
+# mode found hold misses of up to 88.8 ps from scan_in (the only shift hold
+# misses of that run). The ECO times scan_in as shift mode does, so that its
+# hold repair covers those paths; setup at the functional period is loose,
+# with no cell between the port's buffer and the first flop.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+source /opt/signoff/sdc.tcl
+set scan_in_reference [at_mean_arrival core_clk]
+set_input_delay {*}$scan_in_reference -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_in_reference -min 0 [get_ports {scan_in[*]}]
+
 proc timing_summary {stage} {
   set lines {}
   foreach corner $::env(CORNERS) {
@@ -270,6 +285,36 @@ log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5
 # those of the unchanged nets from the stage's global route and those of the
 # changed nets from the incremental route above (ECO_KEEP_WIRES = 1 keeps
 # the wires as before). A net without a guide stops the stage.
+# Keep-out strips under the lower tier's south edges
+# The lower tier's macros stand 4.08 um above the core's south edge, and
+# flow/floorplan.tcl removes the row under each of them, so the band below
+# their south edges holds no cell but carries wires. The router left one M3
+# spacing against a macro's obstruction there in two runs (B0, run r11: q_v1
+# at (94.248, 6.224) um; A0's ECO of run r11: q_v1 at (91.188, 6.224) um,
+# which failed that ECO), both a wire ending within 16 nm under the macro's
+# south edge. A routing obstruction on M1 to M4 from 0.2 um below each such
+# edge up to it keeps wires out of that band; the cells of the next row down
+# end 0.3 um below the edge.
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set strips 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > [$core_box yMin] + 10 * $dbu} {
+    continue
+  }
+  foreach layer_name {M1 M2 M3 M4} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - round(0.2 * $dbu)}] \
+      [$box xMax] [$box yMin]
+  }
+  incr strips
+}
+puts "$name: keep-out strips under the south edges of $strips macros"
+
 if {![env_var_equals ECO_KEEP_WIRES 1]} {
   set missing {}
   set cleared 0
