@@ -77,7 +77,7 @@ congestion-picture:
 # one fails, and the target fails if any did.
 REVISIONS := a0 b0
 BUILD_STAGES := floorplan place cts groute detours
-ROUTE_STAGES := route eco final
+ROUTE_STAGES := route eco eco-vt final
 REVISION_CHECKS := signoff-run check-floorplan-rev check-layout scan-shift four-state
 # The flow variant whose routed database is judged
 VARIANT ?= base
@@ -102,6 +102,7 @@ signoff:
 	$(MAKE) --no-print-directory views-all pin-compare pin-compare-test || failed="$$failed views-and-pins"; \
 	for rev in $(REVISIONS); do \
 	  test ! -f build/flow/$$rev/eco.failed || failed="$$failed eco-$$rev"; \
+	  test ! -f build/flow/$$rev/eco_vt.failed || failed="$$failed eco-vt-$$rev"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: passed"

@@ -292,12 +292,15 @@ log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5
 # spacing against a macro's obstruction there in two runs (B0, run r11: q_v1
 # at (94.248, 6.224) um; A0's ECO of run r11: q_v1 at (91.188, 6.224) um,
 # which failed that ECO), both a wire ending within 16 nm under the macro's
-# south edge. A routing obstruction on M1 to M4 from 0.2 um below each such
+# south edge. A routing obstruction on M1 to M3 from 0.2 um below each such
 # edge up to it keeps wires out of that band; the cells of the next row down
-# end 0.3 um below the edge.
+# end 0.3 um below the edge. M4 stays open, since the macros' M4 pins reach
+# down to their south edges: with M4 in the strips, A0's ECO found each
+# read_data[0] pin 0 nm from a strip (six spacing violations). The strips
+# stand only for the router and are removed after it.
 set dbu [$block getDbUnitsPerMicron]
 set core_box [$block getCoreArea]
-set strips 0
+set strips {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -306,14 +309,13 @@ foreach inst [$block getInsts] {
   if {[$box yMin] > [$core_box yMin] + 10 * $dbu} {
     continue
   }
-  foreach layer_name {M1 M2 M3 M4} {
+  foreach layer_name {M1 M2 M3} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - round(0.2 * $dbu)}] \
-      [$box xMax] [$box yMin]
+    lappend strips [odb::dbObstruction_create $block $layer [$box xMin] \
+      [expr {[$box yMin] - round(0.2 * $dbu)}] [$box xMax] [$box yMin]]
   }
-  incr strips
 }
-puts "$name: keep-out strips under the south edges of $strips macros"
+puts "$name: [llength $strips] keep-out strips under the lower tier's south edges"
 
 if {![env_var_equals ECO_KEEP_WIRES 1]} {
   set missing {}
@@ -412,12 +414,32 @@ if {$changed > 0} {
     set baseline [regexp -all -line {^violation type:} [read $channel]]
     close $channel
   }
-  set violations [drt::detailed_route_num_drvs]
+  # A violation against a strip alone goes with the strip.
+  set channel [open $::env(REPORTS_DIR)/${name}_drc.rpt]
+  set report [read $channel]
+  close $channel
+  set violations 0
+  set against_strips 0
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+    if {[regsub -all {obstruction:} $sources {} rest] > 0 && [llength $rest] <= 1} {
+      incr against_strips
+    } else {
+      incr violations
+    }
+  }
+  if {$violations + $against_strips != [drt::detailed_route_num_drvs]} {
+    error "$name: [drt::detailed_route_num_drvs] violations counted by the router,\
+      [expr {$violations + $against_strips}] read from its report"
+  }
+  puts "$name: $against_strips violations against the keep-out strips only"
   puts "$name: $violations routing violations after the ECO, $baseline before"
   if {$violations > $baseline} {
     write_db $::env(RESULTS_DIR)/${name}-failed.odb
     error "the ECO's detailed route left $violations violations, more than the $baseline of its input"
   }
+}
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
 }
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"

@@ -160,13 +160,44 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum
 	else \
 	  echo "eco: failed, the routed database goes on unchanged" | tee $(FLOW_WORK)/eco.failed; \
 	fi
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULT)
 	touch $@
 
 eco: $(FLOW_STAMPS)/eco.done
 .PHONY: eco
 
+# Second ECO round: threshold-voltage swaps on the extraction of the first
+# round's route (flow/eco_vt.tcl). No cell moves and no wire changes. It reads
+# the first round's result (or the routed database, where that round failed)
+# and writes 5_route.odb; when it fails, the first round's result goes on and
+# eco_vt.failed records it so that make signoff fails.
+ECO_RESULT = $(FLOW_RESULTS)/5_4_eco_result.odb
+
+$(FLOW_STAMPS)/eco_vt.sum: $(FLOW_STAMPS)/eco.done FORCE
+	$(call flow_digest,$(ECO_RESULT) $(FLOW_CONFIG) flow/eco_extract.tcl flow/eco_vt.tcl \
+		flow/eco_summary.tcl)
+
+$(FLOW_STAMPS)/eco_vt.done: $(FLOW_STAMPS)/eco_vt.sum
+	@mkdir -p $(ECO_WORK)
+	rm -f $(FLOW_WORK)/eco_vt.failed
+	cp $(ECO_RESULT) $(FLOW_RESULTS)/5_route.odb
+	if $(ORFS_DETAIL) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_extract \
+	     ECO_DATABASE=$(abspath $(ECO_RESULT)) ECO_SPEF=$(abspath $(ECO_WORK)/5_4_eco_result.spef) \
+	   && $(ORFS_DETAIL) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
+	     ECO_DATABASE=$(abspath $(ECO_RESULT)) ECO_SPEF=$(abspath $(ECO_WORK)/5_4_eco_result.spef) \
+	     ECO_OUTPUT=$(abspath $(ECO_WORK)/5_5_eco_vt.odb); then \
+	  cp $(ECO_WORK)/5_5_eco_vt.odb $(FLOW_RESULTS)/5_route.odb; \
+	  grep -h '^5_5_eco_vt' $(ECO_REPORTS)/5_5_eco_vt.rpt; \
+	else \
+	  echo "eco_vt: failed, the first round's result goes on" | tee $(FLOW_WORK)/eco_vt.failed; \
+	fi
+	touch $@
+
+eco-vt: $(FLOW_STAMPS)/eco_vt.done
+.PHONY: eco-vt
+
 # Final report, netlist and GDS
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.done FORCE
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco_vt.done FORCE
 	$(call flow_digest,$(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/stages/route.mk \
 		flow/final_pre.tcl)
 
