@@ -6,8 +6,8 @@ and returns decisions and a status beat on another, both on ``core_clk``. It
 is configured through a node of the chip's register ring on ``ring_clk``,
 and the host's flash write data passes through it on a bus of its own. The
 ports, registers, stream formats and reset behaviour below are what the block
-is verified against. Function and schedule are in ``specification.rst``,
-which also gives the clock periods.
+is verified against. Function, schedule and clock periods are given in the
+Sungrebe-LDPC specification.
 
 Ports
 -----
@@ -35,23 +35,26 @@ ring_in_data       in   16     ring_clk      west   ring word from the previous 
 ring_in_valid      in   1      ring_clk      west   ring word valid
 ring_out_data      out  16     ring_clk      west   ring word to the next node
 ring_out_valid     out  1      ring_clk      west   ring word valid
-scan_en            in   1      static        west   scan shift enable, 0 in func mode
+scan_en            in   1      core_clk      west   scan shift enable, 0 in func mode
 scan_in            in   16     core_clk      west   scan chain inputs, used in shift only
 scan_out           out  16     core_clk      west   scan chain outputs, used in shift only
 =================  ===  =====  ============  =====  =========================================
 
 Both streams follow AXI4-Stream: a beat moves at a rising ``core_clk`` edge
 where valid and ready are both 1. Once ``dec_tvalid`` is 1 it stays 1, with
-``dec_tdata`` and ``dec_tlast`` unchanged, until the beat is taken. The block
-does not wait for ``sr_tvalid`` before asserting ``sr_tready``.
+``dec_tdata`` and ``dec_tlast`` unchanged, until the beat is taken or a core
+reset clears it (see Resets). The block does not wait for ``sr_tvalid``
+before asserting ``sr_tready``.
 
-In the RTL ``scan_out`` is 0 and ``scan_en`` reaches only the test enables
-of the two lane clock gates. The chains are stitched after placement. From
-then on ``scan_en`` also drives the scan enable of every scan flop and the
-test enable of every clock gate that synthesis inferred, and chain ``i``
-runs from ``scan_in[i]`` to ``scan_out[i]``. Both ends of every chain are
-``core_clk`` flops, which is why the scan ports are listed on that clock.
-``integration.rst`` describes the chains and the shift procedure.
+In the RTL ``scan_out`` is tied to 0, ``scan_in`` has no load and ``scan_en``
+reaches only the test enables of the two lane clock gates. The chains are
+stitched after placement. From then on ``scan_en`` also drives the scan
+enable of every scan flop and the test enable of every clock gate that
+synthesis inferred, and chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. The scan ports carry nothing in func mode. In shift mode
+all three are timed against ``core_clk``, for the reason given under Power,
+clock tree and scan in the Sungrebe-LDPC specification. The integration
+notes (Scan) give the shift procedure.
 
 Soft-read stream
 ----------------
@@ -87,7 +90,8 @@ The loader realigns on ``sr_tlast``.
 
 A job with a framing error is not decoded. Its output packet is the status
 beat alone, with ``framing_error`` set, ``dec_tlast`` at 1 and every other
-field 0. It leaves once the discarding is over.
+field 0. It is sent once the beat with ``sr_tlast`` at 1 has been taken,
+so after the discard where there is one.
 
 Decoded stream
 --------------
@@ -118,8 +122,8 @@ bits       field                meaning
 [255:12]   0
 =========  ===================  ================================================
 
-The iteration count and the converged flags follow the early stop rules of
-``specification.rst``.
+The iteration count and the converged flags follow the rules under Early
+stop and iteration limit in the Sungrebe-LDPC specification.
 
 Register ring
 -------------
@@ -147,6 +151,11 @@ nothing of it. It then makes the access and sends a response frame: the
 header with bit 15 at 1, ``write`` and ``address`` copied and ``hops`` at 0,
 then the data word, which is the register's value (after the write, for a
 write). Responses are forwarded unchanged by every node.
+
+A write takes its data from bits [7:0] of the request's data word and
+ignores the other bits. A read ignores its data word, which must still be
+sent. The response's data word carries the register value in bits [11:0],
+with bits [15:12] at 0.
 
 A word is forwarded one ``ring_clk`` cycle after it arrives. A response is
 started only in a cycle where no word arrives, and never between a forwarded
@@ -177,7 +186,7 @@ Unlisted addresses read 0 and ignore writes.
 =============  =====  ====  ============  ===========================================
 address        name   rw    reset         content
 =============  =====  ====  ============  ===========================================
-0x00           CAP    r     0x0020        [7:0] number of lanes (32)
+0x00           CAP    r     0x0020        [7:0] number of lanes
 0x01           LIMIT  rw    0x0010        [7:0] iteration limit
 0x02           LAST   r     0x0000        [11:0] status of the last job sent
 0x10 to 0x13   AGG    rw    see below     [5:0] ``AGG_LLR[level]``, signed

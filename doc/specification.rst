@@ -12,9 +12,10 @@ cells and 14 single-port SRAM macros, and runs on a fast decoder clock and a
 slow register-ring clock (see Clocks, resets and modes). It is delivered as
 revision A0 and as revision B0, which cedes a strip along the east edge.
 
-Ports, registers, stream formats and reset behaviour are given in
-``interface.rst``. The reference model in ``model/`` follows this document
-bit for bit, and the test vectors in ``tests/cases`` are written by that model.
+Ports, registers, stream formats and reset behaviour are given in the
+Sungrebe-LDPC interface. The reference model in ``model/`` follows this
+document bit for bit, and the test vectors in ``tests/cases`` are written by
+that model.
 
 Code
 ----
@@ -39,7 +40,7 @@ Check row ``r`` is processed by lane ``r mod LANES`` (see Schedule).
 
 The base matrix is fixed by ``model/base_matrix.py`` (a seeded construction
 that checks every rule above) and is listed, layer by layer in processing
-order, in ``base_matrix.rst``. The RTL takes it from
+order, in the Base matrix document. The RTL takes it from
 ``rtl/base_matrix_pkg.sv``, which the same script writes. Within a layer the
 circulants are processed in ascending column order. Position ``p`` (0 to
 ``w - 1``) is a circulant's index in that order, and ``w`` is the layer's
@@ -122,9 +123,9 @@ equals the aggressor's decision as read in the current layer, because the
 victim reads a column in every layer in which the aggressor writes it, so no
 store of applied decisions is needed.
 
-The tables that a job uses are the working copies taken at the job's first
-input beat (``interface.rst``). A register write during a job affects only
-later jobs.
+The tables that a job uses are its working copies. The Sungrebe-LDPC
+interface (Registers) gives the beat at which they are taken, and so which
+register writes a job sees.
 
 Schedule
 --------
@@ -173,7 +174,7 @@ planned size is therefore the measured count at 32 lanes. Nothing is padded
 or cut to approach the first estimate.
 
 A job is a load of the input beats, the iterations, and an unload of the
-output beats (``interface.rst`` gives both formats).
+output beats. Both formats are given in the Sungrebe-LDPC interface.
 
 Early stop and iteration limit
 ------------------------------
@@ -292,8 +293,9 @@ adec                     fakeram_256x64    1   aggressor decisions as read in th
 =======================  ================  ==  ==============================================
 
 The fakeram Liberty views are typical only, so every timing figure through a
-macro is an estimate. ``integration.rst`` lists the figures concerned and the
-derate that sign-off applies.
+macro is an estimate. The integration notes list the figures concerned
+(Estimates that rest on typical SRAM views) and the derate that sign-off
+applies (Corners and modes).
 
 Clocks, resets and modes
 ------------------------
@@ -310,8 +312,8 @@ tester at the shift period in phase, ``scan_en`` is held at 1 and both resets
 are held inactive, so no register is cleared and no flop captures its
 functional input. The shift constraints therefore time the chains, including
 the lockup latches between the domains, and leave out the hold of the
-functional paths between the two clocks. ``integration.rst`` gives the shift
-procedure.
+functional paths between the two clocks. The integration notes (Scan) give
+the shift procedure.
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
 asynchronously into a two-flop reset synchronizer in its own domain, followed
@@ -320,7 +322,10 @@ ready and valid outputs of its domain (``sr_tready`` and ``dec_tvalid``, or
 ``ring_out_valid``), so both the assertion and the release are timed from the
 clock. Logic flops use synchronous reset, since ASAP7's scan flops have no
 asynchronous reset. The write-data pass-through belongs to the host's write
-path and takes no reset. ``interface.rst`` gives the port edges.
+path and is left out of both resets. The clock edges at which each domain
+stops and starts again are given under Resets in the Sungrebe-LDPC
+interface, and the pass-through's stages and delay under Write-data
+pass-through.
 
 Physical plan
 -------------
@@ -347,8 +352,9 @@ first estimate of about 7,300 um2 would have given a core of about 171 um by
 239 um.
 
 Revision B0 removes a strip along the whole east edge, so that the same cell
-area takes 48%. Its pins follow the rule given in ``integration.rst``, which
-keeps the north and south pins of A0 clear of the strip.
+area takes 48%. Its pins follow the rule given under Revision B0 in the
+integration notes, which keeps the north and south pins of A0 clear of the
+strip.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -371,9 +377,9 @@ above them in the central band. The lower tier's channels hold no cells,
 because logic there could reach the central band and the other channels only
 over the macro rows, where M6 is the one horizontal layer. The upper tier
 holds 133 um of macros and the lower 150 um, so the lower tier's three
-channels share about 28 um in B0 (``floorplan.rst`` gives the widths). The
-west and east ends leave windows in the middle of each edge for the streams,
-the ring, the clocks, the resets and scan.
+channels share about 28 um in B0 (the Sungrebe floorplan gives the widths
+under Channels). The west and east ends leave windows in the middle of each
+edge for the streams, the ring, the clocks, the resets and scan.
 
 Pins
 ~~~~
@@ -404,15 +410,16 @@ clock pins are taken from the register tree about 50 ps ahead of the flops'
 mean arrival, so that the fakerams' hold on about 2,800 inputs is met
 without delay cells.
 
-Scan has 16 chains over every flop except the first two stages of each reset
-synchronizer, which have an asynchronous clear and no scan twin. The chains
-are stitched after global placement, one clock-gate branch after another and
-each branch in the order of its flops' locations, so that few scan hops join
-two branches. Their lengths differ by one flop at most. The ``ring_clk``
-flops sit in the middle of chain 0, with a lockup latch at each place where
-the chain passes between the clock domains, so both ends of every chain are
-``core_clk`` flops. Each stage passes its ``QN`` output on, so a chain is
-inverted exactly when it holds an odd number of flops. The scan ports are
-declared in the RTL.
+Scan has one chain for each bit of ``scan_in`` (see Ports in the
+Sungrebe-LDPC interface). The chains cover every flop except the first two
+stages of each reset synchronizer, which have an asynchronous clear and no
+scan twin. They are stitched after global placement, one clock-gate branch
+after another and each branch in the order of its flops' locations, so that
+few scan hops join two branches. Their lengths differ by one flop at most.
+The ``ring_clk`` flops sit in the middle of chain 0, with a lockup latch at
+each place where the chain passes between the clock domains, so both ends
+of every chain are ``core_clk`` flops. Each stage passes its ``QN`` output
+on, so a chain is inverted exactly when it holds an odd number of flops. The
+scan ports are declared in the RTL.
 
 Signal routing uses M1 to M7, and M8 and M9 carry power only.
