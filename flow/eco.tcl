@@ -123,8 +123,10 @@ proc net_signatures {block} {
 
 log_cmd remove_fillers
 set masters_before [dict create]
+set locations_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set locations_before [$inst getName] [$inst getLocation]
 }
 set signatures_before [net_signatures $block]
 
@@ -236,19 +238,64 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$name: $added cells added, $resized resized to another width"
-# New and resized cells keep a site clear on each side, so that no unchanged
-# neighbour loses the access points its wires reach (DRT-1231 in the first
-# ECO on A0).
+# With wires kept, new and resized cells keep a site clear on each side, so
+# that no unchanged neighbour loses the access points its wires reach
+# (DRT-1231 in the first ECO on A0). Every net is routed afresh otherwise, and
+# the padding is left out: in A0's ECO of run r12 it pushed 177 resized cells
+# 5 um or more from their places in full rows, 61 of them 47 to 58 um (the
+# wd_in hold cells in the north strip), and setup read -942.6 ps on the
+# route that followed.
+set padding [env_var_equals ECO_KEEP_WIRES 1]
 foreach inst $changed_cells {
-  dpl::set_padding_inst $inst 1 1
+  if {$padding} {
+    dpl::set_padding_inst $inst 1 1
+  }
 }
 log_cmd detailed_placement -max_displacement {2000 400}
 foreach inst $changed_cells {
   dpl::set_padding_inst $inst 0 0
 }
+
+# A resized cell that legalization moved more than 3 um goes back to its
+# master and place, since its new wires would cost more than its new size
+# gains. The unchanged cells stay locked while the rest is legalized again.
+set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+set restored 0
+foreach inst $changed_cells {
+  set inst_name [$inst getName]
+  if {![dict exists $masters_before $inst_name]} {
+    continue
+  }
+  lassign [dict get $locations_before $inst_name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= $reach} {
+    continue
+  }
+  replace_cell $inst_name [get_lib_cells */[dict get $masters_before $inst_name]]
+  $inst setLocation $x0 $y0
+  incr restored
+}
+puts "$name: $restored resized cells moved more than 3 um, restored"
+if {$restored > 0} {
+  log_cmd detailed_placement -max_displacement {2000 400}
+}
+set far_resized 0
+foreach inst $changed_cells {
+  set inst_name [$inst getName]
+  if {![dict exists $locations_before $inst_name]} {
+    continue
+  }
+  lassign [dict get $locations_before $inst_name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) > $reach} {
+    incr far_resized
+  }
+}
+puts "$name: $far_resized resized cells still more than 3 um from their places"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+timing_summary legalized
 check_placement -verbose
 
 # Route the changed nets
