@@ -18,6 +18,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_DATABASE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set ::name [expr {[env_var_exists_and_non_empty ECO_NAME] ? $::env(ECO_NAME) : "5_5_eco_vt"}]
 
