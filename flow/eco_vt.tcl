@@ -42,6 +42,12 @@ source flow/eco_summary.tcl
 file delete $::env(REPORTS_DIR)/$::name.rpt
 timing_summary before
 
+# The global router follows every cell swap once the database has routes,
+# and without its incremental mode started it crashes on the first one
+# (grt::GlobalRouter::addDirtyNet under swapMaster). It is started and never
+# ended, so no net is routed again.
+log_cmd global_route -start_incremental
+
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [$inst getMaster]
