@@ -271,7 +271,7 @@ foreach inst $changed_cells {
   if {abs($x1 - $x0) + abs($y1 - $y0) <= $reach} {
     continue
   }
-  replace_cell $inst_name [get_lib_cells */[dict get $masters_before $inst_name]]
+  replace_cell $inst_name [lindex [get_lib_cells */[dict get $masters_before $inst_name]] 0]
   $inst setLocation $x0 $y0
   incr restored
 }

@@ -129,7 +129,7 @@ proc hold_vt {label margin setup_keep} {
         replace_cell [$inst getName] $new_cell
         set setup_slack [get_property [sta::find_pin $out_name] slack_max]
         if {$setup_slack ne "INF" && $setup_slack < $setup_keep} {
-          replace_cell [$inst getName] [get_lib_cells */[$old getName]]
+          replace_cell [$inst getName] [lindex [get_lib_cells */[$old getName]] 0]
           break
         }
         incr swaps
