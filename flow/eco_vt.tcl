@@ -54,8 +54,53 @@ foreach inst [$block getInsts] {
 }
 
 # Setup
+# A faster flavour on a short path costs hold. In a first run of this round
+# on A0 (the ECO result of run r12 with its cells pushed apart), swaps for
+# setup took fast-corner hold from -45.9 ps at 11 endpoints to -126.7 ps at
+# 96, and the hold swaps below brought back only a third of those. Cells
+# whose outputs have less hold slack than the guard keep their flavour.
+# repair_timing also resized a few cells in that run, in a phase that the
+# move sequence does not cover; those go back to their masters.
 if {![env_var_equals ECO_VT_SKIP_SETUP 1]} {
-  log_cmd repair_timing -setup -sequence vt_swap -verbose
+  set hold_guard [expr {[env_var_exists_and_non_empty ECO_VT_HOLD_GUARD] ? $::env(ECO_VT_HOLD_GUARD) : 30}]
+  set guarded {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]
+        || ![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set hold_slack [get_property $pin slack_min]
+      if {$hold_slack ne "" && $hold_slack ne "INF" && $hold_slack < $hold_guard} {
+        $inst setDoNotTouch 1
+        lappend guarded $inst
+        break
+      }
+    }
+  }
+  puts "$::name: [llength $guarded] cells with under $hold_guard ps of hold slack keep their flavour"
+  log_cmd repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+  foreach inst $guarded {
+    $inst setDoNotTouch 0
+  }
+  set resized 0
+  foreach inst [$block getInsts] {
+    set before [dict get $masters_before [$inst getName]]
+    if {$before ne [$inst getMaster] && [$before getWidth] != [[$inst getMaster] getWidth]} {
+      replace_cell [$inst getName] [lindex [get_lib_cells */[$before getName]] 0]
+      incr resized
+    }
+  }
+  puts "$::name: $resized cells resized by repair_timing, put back"
   timing_summary setup
 }
 
@@ -128,7 +173,7 @@ proc hold_vt {label margin setup_keep} {
         }
         replace_cell [$inst getName] $new_cell
         set setup_slack [get_property [sta::find_pin $out_name] slack_max]
-        if {$setup_slack ne "INF" && $setup_slack < $setup_keep} {
+        if {$setup_slack ne "" && $setup_slack ne "INF" && $setup_slack < $setup_keep} {
           replace_cell [$inst getName] [lindex [get_lib_cells */[$old getName]] 0]
           break
         }
