@@ -124,9 +124,12 @@ signoff-checks-%:
 	if [ -n "$$failed" ]; then echo "make signoff REV=$*: failed:$$failed"; exit 1; fi
 
 SIGNOFF_JOBS ?= 8
+# The run's figures go to runs/signoff.csv, which sign-off's record check reads.
+SIGNOFF_RECORD ?= --record
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) -D variant=$(VARIANT) --out build/signoff/$(REV) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) -D variant=$(VARIANT) --out build/signoff/$(REV) \
+		-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 check-floorplan-rev:
 	ODB=$(PLACED_DB) REV=$(REV) MAX_ROUTING_LAYER=M7 \
