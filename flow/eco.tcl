@@ -242,8 +242,8 @@ puts "$name: $added cells added, $resized resized to another width"
 # that no unchanged neighbour loses the access points its wires reach
 # (DRT-1231 in the first ECO on A0). Every net is routed afresh otherwise, and
 # the padding is left out: in A0's ECO of run r12 it pushed 177 resized cells
-# 5 um or more from their places in full rows, 61 of them 47 to 58 um (the
-# wd_in hold cells in the north strip), and setup read -942.6 ps on the
+# 5 um or more from their places in full rows, 61 of them 20 um or more (the
+# hold cells of the wd_in inputs among them, 53 to 58 um), and setup read -942.6 ps on the
 # route that followed.
 set padding [env_var_equals ECO_KEEP_WIRES 1]
 foreach inst $changed_cells {

@@ -213,4 +213,34 @@ timing_summary swapped
 if {![design_is_routed]} {
   error "$::name: the database has unrouted nets"
 }
+
+# Supplies
+# global_connect leaves dont-touch cells alone. The ECO of run r11 left the
+# scan-enable drivers of B0 dont-touch with their supply pins on no net, so
+# such cells are released here before the supplies are connected.
+set unpowered_cells {}
+foreach inst [$block getInsts] {
+  foreach pin {VDD VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      $inst setDoNotTouch 0
+      lappend unpowered_cells [$inst getName]
+      break
+    }
+  }
+}
+global_connect
+set unpowered {}
+foreach inst [$block getInsts] {
+  foreach pin {VDD VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      lappend unpowered [$inst getName]/$pin
+    }
+  }
+}
+puts "$::name: [llength $unpowered_cells] cells had a supply pin on no net before global_connect"
+if {[llength $unpowered] > 0} {
+  error "$::name: [llength $unpowered] supply pins on no net, among them [lrange $unpowered 0 4]"
+}
 log_cmd write_db $::env(ECO_OUTPUT)
