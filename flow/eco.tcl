@@ -462,24 +462,52 @@ if {$changed > 0} {
     close $channel
   }
   # A violation against a strip alone goes with the strip.
-  set channel [open $::env(REPORTS_DIR)/${name}_drc.rpt]
-  set report [read $channel]
-  close $channel
-  set violations 0
-  set against_strips 0
-  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
-    if {[regsub -all {obstruction:} $sources {} rest] > 0 && [llength $rest] <= 1} {
-      incr against_strips
-    } else {
-      incr violations
+  proc count_violations {report_file} {
+    set channel [open $report_file]
+    set report [read $channel]
+    close $channel
+    set violations 0
+    set against_strips 0
+    foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+      if {[regsub -all {obstruction:} $sources {} rest] > 0 && [llength $rest] <= 1} {
+        incr against_strips
+      } else {
+        incr violations
+      }
     }
+    if {$violations + $against_strips != [drt::detailed_route_num_drvs]} {
+      error "[drt::detailed_route_num_drvs] violations counted by the router,\
+        [expr {$violations + $against_strips}] read from $report_file"
+    }
+    return [list $violations $against_strips $report]
   }
-  if {$violations + $against_strips != [drt::detailed_route_num_drvs]} {
-    error "$name: [drt::detailed_route_num_drvs] violations counted by the router,\
-      [expr {$violations + $against_strips}] read from its report"
-  }
+  lassign [count_violations $::env(REPORTS_DIR)/${name}_drc.rpt] violations against_strips report
   puts "$name: $against_strips violations against the keep-out strips only"
   puts "$name: $violations routing violations after the ECO, $baseline before"
+
+  # A few violations left: their signal nets are routed again, once. A0's
+  # second ECO of run r12 ended with three, each an M4 wire of a port
+  # buffer's net against a VDD shape at (35.0, 262.2) um.
+  if {$violations > $baseline && $violations <= 20} {
+    set nets {}
+    foreach {- net_name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    foreach net [lsort -unique $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "$name: [llength [lsort -unique $nets]] nets in violations routed again"
+    lset route_args 1 $::env(REPORTS_DIR)/${name}_drc_2.rpt
+    log_cmd detailed_route {*}$route_args
+    lassign [count_violations $::env(REPORTS_DIR)/${name}_drc_2.rpt] violations against_strips report
+    puts "$name: $violations routing violations after the second route, $baseline before"
+  }
   if {$violations > $baseline} {
     write_db $::env(RESULTS_DIR)/${name}-failed.odb
     error "the ECO's detailed route left $violations violations, more than the $baseline of its input"
