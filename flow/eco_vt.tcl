@@ -8,11 +8,6 @@
 # threshold-voltage flavours. Every flavour pair of the kit's cells has the
 # same size and pin shapes, so no cell moves and no wire is touched.
 #
-# Setup: repair_timing with the vt_swap move alone.
-# Hold: a path that misses hold at the fast corner gets cells on its data
-# path swapped to a slower flavour (SLVT to LVT to RVT), from the endpoint
-# back, where the cell's output keeps setup slack; each swap is undone if the
-# output's setup slack falls under the kept margin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -42,75 +37,23 @@ source flow/eco_summary.tcl
 file delete $::env(REPORTS_DIR)/$::name.rpt
 timing_summary before
 
-# The global router follows every cell swap once the database has routes,
-# and without its incremental mode started it crashes on the first one
-# (grt::GlobalRouter::addDirtyNet under swapMaster). It is started and never
-# ended, so no net is routed again.
-log_cmd global_route -start_incremental
-
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [$inst getMaster]
 }
 
-# Setup
-# A faster flavour on a short path costs hold. In a first run of this round
-# on A0 (the ECO result of run r12 with its cells pushed apart), swaps for
-# setup took fast-corner hold from -45.9 ps at 11 endpoints to -126.7 ps at
-# 96, and the hold swaps below brought back only a third of those. Cells
-# whose outputs have less hold slack than the guard keep their flavour.
-# repair_timing also resized a few cells in that run, in a phase that the
-# move sequence does not cover; those go back to their masters.
-if {![env_var_equals ECO_VT_SKIP_SETUP 1]} {
-  set hold_guard [expr {[env_var_exists_and_non_empty ECO_VT_HOLD_GUARD] ? $::env(ECO_VT_HOLD_GUARD) : 30}]
-  set guarded {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]
-        || ![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} {
-        continue
-      }
-      set hold_slack [get_property $pin slack_min]
-      if {$hold_slack ne "" && $hold_slack ne "INF" && $hold_slack < $hold_guard} {
-        $inst setDoNotTouch 1
-        lappend guarded $inst
-        break
-      }
-    }
-  }
-  puts "$::name: [llength $guarded] cells with under $hold_guard ps of hold slack keep their flavour"
-  log_cmd repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -verbose
-  foreach inst $guarded {
-    $inst setDoNotTouch 0
-  }
-  set resized 0
-  foreach inst [$block getInsts] {
-    set before [dict get $masters_before [$inst getName]]
-    if {$before ne [$inst getMaster] && [$before getWidth] != [[$inst getMaster] getWidth]} {
-      replace_cell [$inst getName] [lindex [get_lib_cells */[$before getName]] 0]
-      incr resized
-    }
-  }
-  puts "$::name: $resized cells resized by repair_timing, put back"
-  timing_summary setup
-}
-
-# Hold
-# The flavours of one cell differ only in the name's last field.
-proc slower_flavor {master_name} {
+# Flavours
+# The flavours of one cell differ only in the name's last field: SL (fastest),
+# L and R (slowest).
+proc flavor_step {master_name direction} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name - base flavor]} {
     return ""
   }
-  set next [dict get {SL L L R R ""} $flavor]
+  if {$direction eq "faster"} {
+    set next [dict get {SL "" L SL R L} $flavor]
+  } else {
+    set next [dict get {SL L L R R ""} $flavor]
+  }
   if {$next eq ""} {
     return ""
   }
@@ -121,9 +64,29 @@ proc slower_flavor {master_name} {
   return [lindex $cell 0]
 }
 
-proc hold_vt {label margin setup_keep} {
-  set block [ord::get_db_block]
-  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+# Combinational cells that drive a path's pins, from its endpoint back
+proc path_cells {pins} {
+  set cells {}
+  foreach pin_name [lrange [lreverse $pins] 1 end-1] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    lappend cells [list $inst $pin_name]
+  }
+  return $cells
+}
+
+proc failing_paths {side margin} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max [expr {$margin - 0.001}]]
   set ends {}
   foreach path $paths {
@@ -133,45 +96,107 @@ proc hold_vt {label margin setup_keep} {
     }
     lappend ends [list [get_full_name [get_property $path endpoint]] $pins]
   }
+  return $ends
+}
+
+proc swap_to {inst lib_cell} {
+  set old [$inst getMaster]
+  set new [[ord::get_db] findMaster [get_name $lib_cell]]
+  if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+    return 0
+  }
+  replace_cell [$inst getName] $lib_cell
+  return 1
+}
+
+# Setup
+# Each cell of a failing path, from the endpoint back, takes a faster flavour
+# while that improves the endpoint and its output keeps the hold slack given.
+# repair_timing's vt_swap move was tried first: it needs the global router's
+# incremental mode, which crashed on the first swap when not started
+# (grt::GlobalRouter::addDirtyNet) and, when started, removed the wires of
+# the nets at every swapped cell, so that B0's database came out unrouted.
+# That run also showed the cost to hold: on A0, fast-corner hold went from
+# -45.9 ps at 11 endpoints to -126.7 ps at 96.
+proc setup_vt {label hold_keep minutes} {
+  set ends [failing_paths max 0.0]
   set swaps 0
   set met 0
+  set tried 0
+  set stop [expr {[clock seconds] + 60 * $minutes}]
   foreach end $ends {
+    if {[clock seconds] > $stop} {
+      break
+    }
+    incr tried
     lassign $end end_name pins
     set end_pin [sta::find_pin $end_name]
-    # Cells driving the path's pins, from the endpoint back; the startpoint's
-    # own cell (a register or the port's buffer at the path's head) is kept.
-    set insts {}
-    foreach pin_name [lrange [lreverse $pins] 1 end-1] {
-      set pin [sta::find_pin $pin_name]
-      if {$pin eq "" || [get_property $pin direction] ne "output"} {
-        continue
+    foreach entry [path_cells $pins] {
+      if {[get_property $end_pin slack_max] >= 0} {
+        break
       }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} {
-        continue
+      lassign $entry inst out_name
+      while {1} {
+        set old [$inst getMaster]
+        set faster [flavor_step [$old getName] faster]
+        if {$faster eq ""} {
+          break
+        }
+        set before [get_property $end_pin slack_max]
+        if {![swap_to $inst $faster]} {
+          break
+        }
+        set hold_slack [get_property [sta::find_pin $out_name] slack_min]
+        if {[get_property $end_pin slack_max] <= $before
+            || ($hold_slack ne "" && $hold_slack ne "INF" && $hold_slack < $hold_keep)} {
+          replace_cell [$inst getName] [lindex [get_lib_cells */[$old getName]] 0]
+          break
+        }
+        incr swaps
       }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
-        continue
-      }
-      lappend insts [list $inst $pin_name]
     }
-    foreach entry $insts {
+    if {[get_property $end_pin slack_max] >= 0} {
+      incr met
+    }
+  }
+  puts [format "setup_vt %s: %d failing endpoints, %d tried in %d minutes, %d met after %d swaps" \
+    $label [llength $ends] $tried $minutes $met $swaps]
+}
+
+if {![env_var_equals ECO_VT_SKIP_SETUP 1]} {
+  set hold_keep [expr {[env_var_exists_and_non_empty ECO_VT_HOLD_KEEP] ? $::env(ECO_VT_HOLD_KEEP) : 10}]
+  # The swaps stop after a time budget, counted in the report.
+  setup_vt $::name $hold_keep 25
+  timing_summary setup
+}
+
+# Hold
+# Cells of a failing hold path take a slower flavour while their outputs keep
+# the setup slack given.
+proc hold_vt {label margin setup_keep minutes} {
+  set ends [failing_paths min $margin]
+  set swaps 0
+  set met 0
+  set tried 0
+  set stop [expr {[clock seconds] + 60 * $minutes}]
+  foreach end $ends {
+    if {[clock seconds] > $stop} {
+      break
+    }
+    incr tried
+    lassign $end end_name pins
+    set end_pin [sta::find_pin $end_name]
+    foreach entry [path_cells $pins] {
       if {[get_property $end_pin slack_min] >= $margin} {
         break
       }
       lassign $entry inst out_name
       while {1} {
         set old [$inst getMaster]
-        set new_cell [slower_flavor [$old getName]]
-        if {$new_cell eq ""} {
+        set slower [flavor_step [$old getName] slower]
+        if {$slower eq "" || ![swap_to $inst $slower]} {
           break
         }
-        set new [[ord::get_db] findMaster [get_name $new_cell]]
-        if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
-          break
-        }
-        replace_cell [$inst getName] $new_cell
         set setup_slack [get_property [sta::find_pin $out_name] slack_max]
         if {$setup_slack ne "" && $setup_slack ne "INF" && $setup_slack < $setup_keep} {
           replace_cell [$inst getName] [lindex [get_lib_cells */[$old getName]] 0]
@@ -187,13 +212,13 @@ proc hold_vt {label margin setup_keep} {
       incr met
     }
   }
-  puts [format "hold_vt %s: %d endpoints under %.1f ps, %d met after %d swaps" \
-    $label [llength $ends] $margin $met $swaps]
+  puts [format "hold_vt %s: %d endpoints under %.1f ps, %d tried in %d minutes, %d met after %d swaps" \
+    $label [llength $ends] $margin $tried $minutes $met $swaps]
 }
 
 if {![env_var_equals ECO_VT_SKIP_HOLD 1]} {
   set hold_margin [expr {[env_var_exists_and_non_empty ECO_VT_HOLD_MARGIN] ? $::env(ECO_VT_HOLD_MARGIN) : 5}]
-  hold_vt $::name $hold_margin 20.0
+  hold_vt $::name $hold_margin 20.0 10
   timing_summary hold
 }
 
