@@ -85,21 +85,139 @@ The ECO repairs on the extraction of the first route and then routes every
 net again, so its repair is judged on wires that no longer stand. A second
 round, ``flow/eco_vt.tcl`` (stage ``eco-vt``), extracts the ECO's own
 route and changes only threshold-voltage flavours, which keep every cell's
-size and pin shapes: ``repair_timing -setup`` with the ``vt_swap`` move,
-then swaps to a slower flavour on failing hold paths where setup slack
-allows. No cell moves and no wire changes.
+size and pin shapes, so no cell moves and no wire changes.
 
-Its first trials, on the database of the first ECO above:
+It began with ``repair_timing -setup -sequence vt_swap``, and its trials
+went as follows:
 
 - ``RSZ-0089``: repair_timing needs the platform's wire RC, now set.
-- A crash in ``grt::GlobalRouter::addDirtyNet`` under ``swapMaster`` on the
-  first swap; the global router's incremental mode is now started first
-  and never ended, so no net is routed.
-- ``STA-0116``: both corners' libraries hold each cell name; one is taken.
-- The setup swaps took slow setup from -942.6 to -553.3 ps (292 endpoints),
-  but fast hold from -45.9 ps (11 endpoints) to -126.7 ps (96), and the hold
-  swaps brought it back only to -114.8 ps (70 endpoints) after 227 swaps.
-  repair_timing also resized a buffer (``place21030``, BUFx3 to BUFx6f) in
-  a phase that the move sequence does not name. Cells whose outputs have
-  less than 30 ps of hold slack now keep their flavour during the setup
-  swaps, the other phases are switched off, and a resized cell goes back.
+- On A0's first ECO result, a crash in ``grt::GlobalRouter::addDirtyNet``
+  under ``swapMaster`` on the first swap.
+- With the global router's incremental mode started first, ``STA-0116``
+  (both corners' libraries hold each cell name; one is now taken), then on
+  A0 the setup swaps took slow setup from -942.6 to -553.3 ps (292
+  endpoints) but fast hold from -45.9 ps (11 endpoints) to -126.7 ps (96);
+  swaps to slower flavours on the failing hold paths brought that back only
+  to -114.8 ps (70) after 227 swaps, and repair_timing also resized a buffer
+  (``place21030``, BUFx3 to BUFx6f) in a phase that the move sequence does
+  not name.
+- On B0's ECO result of r11, with cells under 30 ps of hold slack held
+  dont-touch during the swaps: slow setup to -427.6 ps (115 endpoints),
+  1,633 cells swapped, fast hold -56.1 ps (17). The stage then failed its
+  own check: the database had unrouted nets, where its input had none. The
+  global router's incremental mode had taken the wires of the nets at the
+  swapped cells.
+
+repair_timing is therefore not used. The round now walks each failing
+setup path from its endpoint back and gives each combinational cell a
+faster flavour while that improves the endpoint and the cell's output keeps
+10 ps of hold slack, then walks each failing hold path and gives its cells
+slower flavours while their outputs keep 20 ps of setup slack. Each walk
+stops after a time budget (25 and 10 minutes) and reports how many
+endpoints it reached. Cells with a supply pin on no net (B0's scan-enable
+drivers of r11) are released and connected, and the stage fails if any
+stays unpowered or any net unrouted.
+
+A0's second ECO and its three shorts
+------------------------------------
+
+A0's ECO with the displacement fix (commit ``b8bb05c``) repaired as above,
+then routed every net from its guides: 20 passes, 4,391 s at fourteen
+threads, 43.7 GB at peak, ending with three violations against none in its
+input::
+
+    Short          VDD against net403, (35.000, 262.176) on M4
+    Short          VDD against net656, (35.000, 262.704) on M4
+    Metal Spacing  VDD against net555, (35.000, 262.152) on M4
+
+Three port-buffer nets of the north-west corner, on M4, touching a VDD
+shape at ``cm_a``'s north-east corner. The stage failed on its own check.
+A one-off session on its database removed the wires of those three nets
+and routed again: 30 violations after the first pass, none after the
+last, 1,907 s and 39.2 GB at peak. It then ran the tail of the ECO script
+(antennas: none; fill; supplies) and that database went on as A0's ECO
+result. The ECO script now does the same itself: with up to 20 violations
+more than its input, the nets named in them are routed again once before
+the stage fails (commit ``556271b``). That path has not yet run under make.
+
+The threshold-voltage round on both revisions
+---------------------------------------------
+
+On A0's ECO result above and on B0's ECO result of r11 (eco.tcl of
+``2288c80``; B0's ECO was not run again in this run), commit ``b5bce39``,
+7 minutes each including the extraction::
+
+    rev  step     slow setup            slow hold         fast hold        slew pins
+    A0   before   -510.8 ps (1,678)     -0.5 ps (1)       -41.8 ps (14)    1,265
+    A0   after    -256.0 ps (423)       -0.5 ps (1)       -41.8 ps (14)    1,218
+    B0   before   -992.9 ps (1,569)     -92.0 ps (11)     -62.1 ps (12)    1,389
+    B0   after    -586.0 ps (243)       -92.0 ps (11)     -62.1 ps (12)    1,366
+
+A0: 3,540 swaps along 1,678 failing paths met 1,260 of them, 2,180 cells
+changed flavour in all; the hold walk met 1 of 19 endpoints. B0: 1,329 of
+1,569 met, 1,772 cells changed, 298 cells with unpowered supply pins
+connected. Neither walk reached its time budget. What is left on A0 is
+about 200 SRAM write-data pins of ``app_v0`` and ``app_v2``, 80 lane
+``final_row`` registers and 37 pass-through ``stage_data`` registers (the
+worst ``core.g_lane[4].lane.q_read[4]`` at -256.0 ps). The fast-corner hold
+misses on A0 are lane 11's ``final_row`` registers (-41.8 ps), the ones for
+which the ECO's hold_pins found no pin with setup slack.
+
+(The walks' report line prints the budget, "tried in 25 minutes", not the
+time taken; each round took 7 minutes in all.)
+
+A0's sign-off
+-------------
+
+The final stage took 8 minutes, and the sign-off command ran in full on A0
+(``signoff run signoff/sungrebe.toml -D rev=a0 --record``, 25 min, 8 jobs):
+SIGNOFF FAIL, 22 checks passed, among them drc, lvs, routing (no
+violation), grid, ir, rtl, equiv, gatesim, crossings and power. Against
+A0's sign-off of run r8::
+
+    item                     r8                       r12
+    setup SS                 -339.2 ps (376)          -256.0 ps (423)
+    setup TT / FF            +14.7 / +133.2 ps        -65.0 (8) / -15.0 ps (1)
+    hold func FF             -110.5 ps (419)          -41.8 ps (16)
+    hold shift SS            -156.1 ps (39)           -0.5 ps (1)
+    pulse width SS           -97.8 ps                 met
+    slew pins SS             765                      1,190
+    capacitance pins SS      1                        32
+    clock slew TT            500.7 ps (539 pins)      364.1 ps (337 pins)
+    port skew SS             87.3 ps (127 of 1,120)   100.5 ps (20 of 1,120)
+    IR drop                  3.009% VDD               1.15%
+    rtl check                failed                   passed
+    routing violations       0                        0
+    power                    134.0 mW                 135.8 mW
+
+The failed checks rtl and ir failed only on their stale pending rows
+(nothing fails under them), as did four slack rows and the port-buffer
+row; those rows are gone from ``signoff/pending``. Sign-off's slow setup
+(-255.97 ps, 423 endpoints) equals the threshold-voltage round's own
+reading on the same database.
+
+A0's own checks on the same databases: ``make check-layout`` passed (SLVT
+9.19% of 102,690 cells, signal layers within M1 to M7, supply pins on M9),
+``make scan-shift`` passed 19 of 19 items (all 16 chains, 13,113 scan
+flops), and ``make check-floorplan-rev`` on the placed database passed
+(42.63% utilization, aspect 1.399).
+
+B0's sign-off
+-------------
+
+B0's ECO result of r11 after the threshold-voltage round, final stage 8
+minutes, sign-off in full (``--record``, 29 min): SIGNOFF FAIL, 21 checks
+passed, among them drc, lvs, rtl, equiv, gatesim, grid and ir. The grid and
+ir checks, which failed in r11 on the 298 unpowered scan-enable drivers,
+pass (1.25% drop); they and the record check failed here only on their
+stale pending rows. Against r11: setup at SS -999.8 to -592.9 ps (1,581 to
+264 endpoints), TT -487.0 to -273.7 ps, FF -250.1 to -179.9 ps; hold at FF
+-9.0 ps (3 endpoints); slew pins 1,387 to 1,359; capacitance 22 pins. Shift
+hold (-88.8 ps on ``scan_in``), the M3 spacing, the clock slew, pulse width
+and port skew at ``out_valid`` are as in r11, since B0's ECO was not run
+again. ``make check-layout`` passed on B0's final database (SLVT 7.39% of
+101,845 cells); its scan shift ran after this record was written.
+
+Not run in this run: B0's ECO with the fixes above, the ECO script's
+second-route path under make, the hand-off views on the final databases,
+and a clean ``make signoff``.

@@ -448,3 +448,51 @@ working build at the same commit.
      -
      -
      - ``015-b0-eco-and-first-signoff.rst``
+   * - r12
+     - ``19b15e4``
+     - a0
+     - ECO with M4 keep-out strips: six read_data[0] pins against the strips, stage failed
+     - -134.0 (ECO's parasitics)
+     -
+     - -43.0 (fast, same)
+     -
+     - 6
+     - +697 cells
+     -
+     - ``016-eco-displacement-and-vt-round.rst``
+   * - r12
+     - ``b8bb05c``
+     - a0
+     - ECO without padding, resized cells kept in place: three VDD shorts, then routed again by a one-off session to none
+     - -134.0 (ECO's parasitics)
+     -
+     - -43.0 (fast, same)
+     -
+     - 0
+     -
+     -
+     - ``016-eco-displacement-and-vt-round.rst``
+   * - r12
+     - ``b5bce39``
+     - a0
+     - threshold-voltage round, final stage, sign-off in full: SIGNOFF FAIL, 22 checks passed (drc, lvs, routing, ir, rtl among them)
+     - -256.0 (SS)
+     - -15,640
+     - -41.8 (func FF)
+     -
+     - 0
+     - 102,690
+     - 13,928.9
+     - ``016-eco-displacement-and-vt-round.rst``
+   * - r12
+     - ``b5bce39``
+     - b0
+     - threshold-voltage round on r11's ECO result, final stage, sign-off in full: SIGNOFF FAIL, 21 checks passed (drc, lvs, grid, ir, rtl among them)
+     - -592.9 (SS)
+     - -16,220
+     - -88.8 (shift SS)
+     -
+     - 1
+     - 101,845
+     - 13,769.0
+     - ``016-eco-displacement-and-vt-round.rst``

@@ -3,17 +3,35 @@ sungrebe-a0,bench_iteration_cycles,1984
 sungrebe-a0,bench_lanes,32
 sungrebe-a0,bench_workload_end_ns,32407.1
 sungrebe-a0,bench_workload_start_ns,16089.3
-sungrebe-a0,cell_area_um2,13757.3
+sungrebe-a0,cell_area_um2,13928.9
 sungrebe-a0,core_area_um2,49620.3
 sungrebe-a0,die_area_um2,51590.8
 sungrebe-a0,excepted_endpoints,506
 sungrebe-a0,exceptions,13
-sungrebe-a0,hold_slack_ns,-0.156105
+sungrebe-a0,hold_slack_ns,-0.04179
 sungrebe-a0,iteration_lane_cycles,63488
 sungrebe-a0,max_delays_ns,0.937
 sungrebe-a0,period_ns,0.937
-sungrebe-a0,power_mw,134.028
-sungrebe-a0,setup_slack_ns,-0.339198
-sungrebe-a0,synth_cells,82626
+sungrebe-a0,power_mw,135.802
+sungrebe-a0,setup_slack_ns,-0.255968
+sungrebe-a0,synth_cells,81787
 sungrebe-a0,timed_endpoints,59245
-sungrebe-a0,wire_length_um,1.40445e+06
+sungrebe-a0,wire_length_um,1.51186e+06
+sungrebe-b0,bench_iteration_cycles,1984
+sungrebe-b0,bench_lanes,32
+sungrebe-b0,bench_workload_end_ns,32407.1
+sungrebe-b0,bench_workload_start_ns,16089.3
+sungrebe-b0,cell_area_um2,13769
+sungrebe-b0,core_area_um2,46930.8
+sungrebe-b0,die_area_um2,48857.2
+sungrebe-b0,excepted_endpoints,506
+sungrebe-b0,exceptions,13
+sungrebe-b0,hold_slack_ns,-0.088837
+sungrebe-b0,iteration_lane_cycles,63488
+sungrebe-b0,max_delays_ns,0.937
+sungrebe-b0,period_ns,0.937
+sungrebe-b0,power_mw,134.358
+sungrebe-b0,setup_slack_ns,-0.592935
+sungrebe-b0,synth_cells,81787
+sungrebe-b0,timed_endpoints,59242
+sungrebe-b0,wire_length_um,1.41717e+06

@@ -9,58 +9,51 @@ single-port SRAM macros, delivered as revision A0 and as revision B0, which
 cedes a strip along the east edge. The block is one flat level, so no timing
 across a hierarchy is needed.
 
-![A0 routed, run r8: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
+![A0 routed, run r12: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
 
-![A0 signal wiring from the GDS of run r8: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
+![A0 signal wiring from the GDS of run r12: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
 
-![B0 routed after its ECO, run r11, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
+![B0 routed, run r12, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
 
 ## Status
 
-The block is not signed off. The latest sign-off runs are A0's of run r8
-(flow of commit `505778b`, `runs/012-a0-b0-hold-at-the-tree.rst`) and B0's
-of run r11 (flow of commit `2288c80`, `runs/015-b0-eco-and-first-signoff.rst`),
-whose failing items `signoff/pending` lists. What stands, as of the commit
-that last changed `runs/015-b0-eco-and-first-signoff.rst`:
+The block is not signed off. The latest sign-off runs are those of run r12
+(`runs/016-eco-displacement-and-vt-round.rst`): A0 from its routed
+database of run r11 through the ECO stage of commit `b8bb05c` and the
+threshold-voltage round of commit `b5bce39`, and B0 from its ECO result of
+run r11 (ECO of commit `2288c80`) through the same threshold-voltage round.
+`signoff/pending` lists every failing item with its figure and cause. What
+stands, as of the commit that last changed that record:
 
-- B0, run r11: tree, global route without overflow, detailed route (run
-  r10), the ECO stage on the routed database, final stage and GDS. The ECO
-  repaired on extracted parasitics (setup 0.0 ps, hold +3.5 ps at FF on
-  those wires) and then routed every net again from its guides: 1 violation
-  left (the input's own M3 spacing at a `q_v1` read-data pin), 1 h 20 min.
-  Sign-off run in full on it, B0's first: SIGNOFF FAIL, 21 checks passed,
-  among them rtl, drc, lvs, equiv, gatesim, crossings and power. Failed:
-  setup -999.8 ps (SS, 1,581 endpoints), shift hold -88.8 ps, 1,387 slew
-  and 22 capacitance pins, port skew 134.6 ps, clock slew 472.8 ps at one
-  port register, 596 unpowered supply pins (which also stopped the IR
-  check), the M3 spacing, and no record row.
-- B0's own checks on the same databases: the floorplan check (47.57%),
-  the layout check (SLVT 5.77%, layers, supply pins on M9) and the scan
-  shift through all 16 chains pass.
-- Causes found in that run (record 015): the ECO's repair was made on the
-  wires of the first route and then every wire was routed again, so its
-  repair does not hold; the tree's hold cells of the `wd_in` inputs stand
-  30 to 50 um from their pins in the full north strip and drive up to
-  58 fF; on the worst slew net, a lane-control fanout of 84 loads from y 4
-  to 172 um on one BUFx5, the placement estimate gives 437 ps where the
-  extraction gives 1,750 ps, so no stage before the extraction buffers it; the ECO's dont-touch scan-enable drivers lost
-  their supplies (fixed in commit `5037dc8`, not yet in a routed run).
-- A0, run r11: tree with the port-bank step, global route ending with 78
-  overflowing edges (the stage now skips its antenna repair when overflow
-  is left, and finishes); setup -619.0 ps and hold -272.9 ps on global-route
-  parasitics, no repair at that stage. Detailed route from it: no
-  violation after 8 passes, 56 min at fourteen threads, 40.7 GB. Its ECO,
-  final stage and sign-off had not run at this commit.
-- A0, run r8 (the latest A0 sign-off): SIGNOFF FAIL, 22 checks passed;
-  setup -339.2 ps, hold -110.5 ps (func FF) and -156.1 ps (shift SS), 765
-  slew pins, port skew 87.3 ps, VDD drop 3.009% and the rtl check, since
-  passed on B0 (`runs/signoff.csv`).
-- The ECO stage's hold repair: `repair_timing -hold` stops on its worst
-  endpoint (`RSZ-0064`); `flow/hold_pins.tcl` puts delay cells at the
-  latest pin of each failing path whose setup slack pays for them; with
-  repair_timing around it, B0's failing fast-corner hold endpoints went
-  from 281 to none on the ECO's parasitics (which the full reroute that
-  followed then changed).
+- A0, run r12: SIGNOFF FAIL, 22 checks passed, among them drc, lvs,
+  routing (no violation), grid, ir (1.15% drop), rtl, equiv, gatesim,
+  crossings and power (135.8 mW). Its remaining failures are four stale
+  pending rows, since removed, and these misses: setup -256.0 ps at SS
+  (423 endpoints), -65.0 ps at TT (8), -15.0 ps at FF (1), one output at
+  -1.2 ps; hold -41.8 ps at FF (16 endpoints in lane 11) and -0.5 ps at SS
+  (1); 1,190 slew and 32 capacitance pins at SS; clock slew 364.1 ps at TT
+  (337 pins); port skew 100.5 ps (20 of 1,120 port registers). Its own
+  checks pass on the same databases: floorplan (42.63%), layout (SLVT
+  9.19%) and scan shift through all 16 chains.
+- B0, run r12: SIGNOFF FAIL, 21 checks passed, among them drc, lvs, rtl,
+  equiv, gatesim, grid (the 298 unpowered cells of r11 now connected) and
+  ir (1.25% drop). Misses: setup -592.9 ps at SS (264 endpoints, -999.8 in
+  r11), -273.7 ps at TT, -179.9 ps at FF; hold -9.0 ps at FF and -88.8 ps in
+  shift (the `scan_in` paths, since B0's ECO predates that fix); pulse
+  width, clock slew (472.8 ps) and port skew (134.6 ps) at the pass-through's
+  `out_valid`; 1,359 slew and 22 capacitance pins; the one M3 spacing at
+  `q_v1`. Its layout check passes on the same database (SLVT 7.39%).
+- The ECO stage now times `scan_in` as shift mode does (A0's shift-mode hold
+  at SS went from -156.1 ps in r8, on scan_in paths, to -0.5 ps), keeps wires out of a band under the
+  lower tier's macros, leaves out the padding that had pushed resized cells
+  up to 58 um out of full rows (A0's setup on the ECO's route then read
+  -510.8 ps against -942.6), and routes again the nets of a few violations
+  left over its input's. Its repair is still judged on the first route's
+  wires, which the ECO then routes again.
+- The threshold-voltage round (`make eco-vt`) extracts the ECO's route and
+  swaps flavours only, with no cell moved and no wire touched: on A0 it
+  took slow setup from -510.8 to -256.0 ps, and sign-off read the same
+  -256.0 ps on the same database.
 - Function: the reference model writes the vectors and the RTL matches it
   bit for bit: sign-off's `bench` passes all runs, `coverage` passes, and
   `mutants` passes (two survivors that change nothing at the ports, as
@@ -70,28 +63,33 @@ that last changed `runs/015-b0-eco-and-first-signoff.rst`:
   the lane write gate, a later commit restates one check-memory select so
   that Icarus elaborates it, with the logic unchanged, and two changes let
   sign-off's rtl check match the netlist's registers (record 013), which
-  B0's sign-off of run r11 confirms.
-- Synthesis gives 81,787 to 82,626 cells at 32 lanes (sign-off's counts on
-  B0 of r11 and A0 of r8), not the estimate of about 50,000; the
-  specification gives the measured count and the reason.
+  the rtl check of both revisions now passes.
+- Synthesis gives 81,787 cells at 32 lanes (sign-off's count of run r12),
+  not the estimate of about 50,000; the specification gives the measured
+  count and the reason.
 - CI synthesizes, scan-inserts and places A0 from a clean clone, and
   `signoff run --early` and the floorplan check pass on the placed database.
 - Pin lists: `doc/pins_a0.csv` from r8's routed A0 and `doc/pins_b0.csv`
-  from r11's routed B0; `make pin-compare` passes on them.
+  from r11's routed B0 (no later stage moves a pin); `make pin-compare`
+  passes on them.
 - Specification, interface, integration notes, floorplan derivation and the
   design review table are in `doc/`.
 
 Open:
 
-- Every row of `signoff/pending`: A0's from r8, B0's from r11.
-- Timing after routing: repair and route brought together (a second ECO
-  round on the new route's extraction, or repair before the detailed route
-  on estimates calibrated to the extraction), room for the `wd_in` hold
-  cells at the north strip's west end, and the port banks and `out_valid`'s
-  clock, which did not hold once routed.
-- A0: ECO, final stage and sign-off with the present flow.
+- Every row of `signoff/pending`.
+- A0's routed database of r12 rests on two steps run by hand on the ECO's
+  database: the keep-out strips of its first attempt removed (the script
+  now draws them on M1 to M3 only) and the three shorts of its second
+  attempt routed again (the script now does that itself). `make` from a
+  clean checkout has not yet run the present ECO script.
+- B0's ECO has not been run with the fixes of run r12.
+- Timing after routing: the ECO's repair still sees the first route's
+  wires; the `wd_in` hold cells stand far from their pins in the full north
+  strip; slew on long nets is not seen before extraction; the port banks
+  and clock slew of the tree did not hold once routed.
 - A clean `make signoff` of both revisions within one session: a detailed
-  route or an ECO of either revision takes 40 to 42 GB and over an hour at
+  route or an ECO of either revision takes 40 to 44 GB and over an hour at
   fourteen threads, so none run side by side on this machine.
 - The hand-off views have scripts (`flow/views.mk`) but no run on final
   databases of both revisions; release 1.0 is not made.
@@ -103,28 +101,28 @@ Open:
 
 ## Targets and results
 
-Sign-off's own figures from the routed databases with extracted parasitics:
-A0 of run r8 (flow of commit `505778b`, `runs/signoff.csv`) and B0 of run
-r11 (flow of commit `2288c80`, its report of that run; no record row), unless
-the row names another run; r1 is the earlier design (record 008).
+Sign-off's own figures from the routed databases with extracted parasitics,
+run r12 (`runs/016-eco-displacement-and-vt-round.rst`, `runs/signoff.csv`):
+A0 with the ECO of commit `b8bb05c` and the threshold-voltage round of
+commit `b5bce39`, B0 with the ECO of commit `2288c80` and the same round.
 
-| target | specification | A0 measured | B0 measured | source |
-|---|---|---|---|---|
-| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -339.2 ps, 376 endpoints (SS); +14.7 ps (TT); +133.2 ps (FF); hold WNS -110.5 ps (func FF), -156.1 ps (shift SS) | setup WNS -999.8 ps, 1,581 endpoints (SS); -487.0 ps (TT); -250.1 ps (FF); hold WNS -9.0 ps (func FF), -88.8 ps (shift SS) | r8, r11 |
-| ring clock | 10 ns, asynchronous | met in both modes | met in both modes | r8, r11 |
-| throughput | iteration cycles x lanes at most 70,656 | 1,984 x 32 = 63,488 | the same | sign-off bench |
-| cells | ceiling 100,000, planned about 50,000 | 82,626 synthesized, 101,821 routed | 81,787 synthesized, 101,845 routed, fill not counted | r8, r11 |
-| SLVT share | at most 32% of cells | 7.27% routed | 5.77% routed (`make check-layout` passed) | r1, r11 (`make check-layout`) |
-| utilization | A0 43%, B0 48% | 42.79% at floorplan | 47.57% (B0's placed database of r10, routed in r11) | floorplan check (`make check-floorplan-rev`, passed) |
-| aspect ratio | 1.4 tall to 1 wide (A0) | 1.399 (188.30 x 263.52 um core) | 178.09 x 263.52 um core | floorplan check |
-| port registers | within 46.85 ps of the mean arrival | 127 of 1,120 over, worst 87.3 ps (SS) | 526 of 1,120 over, worst 134.6 ps (SS) | r8, r11 |
-| clock slew | at most 60 ps at TT | 500.7 ps at 539 pins | 472.8 ps at 22 pins | r8, r11 |
-| signal slew, load | 320 ps, Liberty's capacitance limits | 765 slew pins, 1 capacitance pin (SS) | 1,387 slew pins, 22 capacitance pins (SS) | r8, r11 |
-| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.40 m), none on M1, M8, M9 | wires on M2 to M7 (1.42 m), none on M1, M8, M9; supply pins on M9 (`make check-layout` passed) | r8, r11 |
-| static IR drop | under 3% per rail | VDD 3.009% (21.1 mV), VSS 1.15% | not run: 298 cells with unpowered supply pins | r8, r11 |
-| power | no limit; measured on the workload | 134.0 mW, 88.7 mW of it in the macros | 134.1 mW | r8, r11 |
-| DRC, LVS | clean | sign-off's DRC 0 and LVS passed | DRC (on 103 of the die's 513 windows) and LVS passed; the routing check found 1 M3 spacing | r8, r11 |
-| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 22 checks passed | SIGNOFF FAIL, 21 checks passed | r8, r11 |
+| target | specification | A0 measured | B0 measured |
+|---|---|---|---|
+| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -256.0 ps, 423 endpoints (SS); -65.0 ps (TT); -15.0 ps (FF); hold WNS -41.8 ps (func FF), -0.5 ps (shift SS) | setup WNS -592.9 ps, 264 endpoints (SS); -273.7 ps (TT); -179.9 ps (FF); hold WNS -9.0 ps (func FF), -88.8 ps (shift SS) |
+| ring clock | 10 ns, asynchronous | met in both modes | met in both modes |
+| throughput | iteration cycles x lanes at most 70,656 | 1,984 x 32 = 63,488 | the same |
+| cells | ceiling 100,000, planned about 50,000 | 81,787 synthesized, 102,690 placed | 81,787 synthesized, 101,845 placed |
+| SLVT share | at most 32% of cells | 9.19% (`make check-layout`, passed) | 7.39% (`make check-layout`, passed) |
+| utilization | A0 43%, B0 48% | 42.63% at placement (`make check-floorplan-rev`, passed) | 47.57% (r10's placed database) |
+| aspect ratio | 1.4 tall to 1 wide (A0) | 1.399 (188.30 x 263.52 um core) | 178.09 x 263.52 um core |
+| port registers | within 46.85 ps of the mean arrival | 20 of 1,120 over, worst 100.5 ps (SS) | 526 of 1,120 over, worst 134.6 ps (SS) |
+| clock slew | at most 60 ps at TT | 364.1 ps at 337 pins | 472.8 ps at 22 pins |
+| signal slew, load | 320 ps, Liberty's capacitance limits | 1,190 slew pins, 32 capacitance pins (SS) | 1,359 slew pins, 22 capacitance pins (SS) |
+| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.51 m), none on M1, M8, M9 | wires on M2 to M7 (1.42 m), none on M1, M8, M9 |
+| static IR drop | under 3% per rail | 1.15% (8.1 mV) | 1.25% |
+| power | no limit; measured on the workload | 135.8 mW | 134.4 mW |
+| DRC, LVS | clean | DRC, LVS and routing passed | DRC and LVS passed; routing: 1 M3 spacing |
+| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 22 checks passed | SIGNOFF FAIL, 21 checks passed |
 
 ## Layout of the repository
 
