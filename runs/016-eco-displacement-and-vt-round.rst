@@ -216,7 +216,7 @@ stale pending rows. Against r11: setup at SS -999.8 to -592.9 ps (1,581 to
 hold (-88.8 ps on ``scan_in``), the M3 spacing, the clock slew, pulse width
 and port skew at ``out_valid`` are as in r11, since B0's ECO was not run
 again. ``make check-layout`` passed on B0's final database (SLVT 7.39% of
-101,845 cells); its scan shift ran after this record was written.
+101,845 cells), and ``make scan-shift`` passed 19 of 19 items (244 s).
 
 Not run in this run: B0's ECO with the fixes above, the ECO script's
 second-route path under make, the hand-off views on the final databases,

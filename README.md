@@ -42,7 +42,8 @@ stands, as of the commit that last changed that record:
   shift (the `scan_in` paths, since B0's ECO predates that fix); pulse
   width, clock slew (472.8 ps) and port skew (134.6 ps) at the pass-through's
   `out_valid`; 1,359 slew and 22 capacitance pins; the one M3 spacing at
-  `q_v1`. Its layout check passes on the same database (SLVT 7.39%).
+  `q_v1`. Its layout check (SLVT 7.39%) and scan shift through all 16
+  chains pass on the same database.
 - The ECO stage now times `scan_in` as shift mode does (A0's shift-mode hold
   at SS went from -156.1 ps in r8, on scan_in paths, to -0.5 ps), keeps wires out of a band under the
   lower tier's macros, leaves out the padding that had pushed resized cells
@@ -62,8 +63,8 @@ stands, as of the commit that last changed that record:
   registers the lane controls per group and removes the gates stacked under
   the lane write gate, a later commit restates one check-memory select so
   that Icarus elaborates it, with the logic unchanged, and two changes let
-  sign-off's rtl check match the netlist's registers (record 013), which
-  the rtl check of both revisions now passes.
+  sign-off's rtl check match the netlist's registers (record 013); the
+  rtl check's register comparison passes on both revisions in run r12.
 - Synthesis gives 81,787 cells at 32 lanes (sign-off's count of run r12),
   not the estimate of about 50,000; the specification gives the measured
   count and the reason.
