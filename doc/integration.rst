@@ -309,13 +309,22 @@ A0        204 on 17 straps      216 on 18 straps
 B0        192 on 16 straps      204 on 17 straps
 ========  ====================  ====================
 
-The static drop of A0 was measured with these feed points on the routed
-database of run r8: VDD 3.009% (21.1 mV), over the limit of
-``specification.rst``, and VSS 1.15%. The VDD figure comes from one rail
-just under the lower tier, where only 7 of the usual 35 via stacks fit, and
-the floorplan has since cut the row of that rail. The drop has not yet been
-measured again on a newer routed database, and the drop of B0 has not been
-measured.
+The static drop was measured with these feed points by sign-off's drop
+analysis on the routed databases of run r12 (record
+``runs/016-eco-displacement-and-vt-round.rst``), against the limit of
+``specification.rst``:
+
+========  ==================  ==================
+revision  VDD worst drop      VSS worst rise
+========  ==================  ==================
+A0        7.45 mV (1.06%)     8.08 mV (1.15%)
+B0        7.17 mV (1.02%)     8.72 mV (1.25%)
+========  ==================  ==================
+
+Sign-off reports the larger of the two for each revision. An earlier
+floorplan (run r8) read 3.0% on VDD from one rail just under the lower tier,
+where only 7 of the usual 35 via stacks fit; the floorplan has since cut the
+row of that rail.
 
 Revision B0
 -----------

@@ -171,23 +171,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*\
   */HB4xp67_ASAP7_75t_*}]
-if {"design" in $repairs} {
-  # repair_design reads only the resizer's own parasitics estimate, not the
-  # SPEF: with none it falls back to wire-load models (EST-0027), which see no
-  # long wire. In the ECO on B0 it then found 421 slew violations where the
-  # SPEF showed 1,708 pins, and left 645. It runs here on the placement
-  # estimate (Steiner trees of the placed pins), and the SPEF is read again
-  # afterwards for the nets that it covers; the nets that repair_design made
-  # or split keep their estimate until the routed database is extracted.
-  log_cmd estimate_parasitics -placement
-  log_cmd repair_design -verbose
-  foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(ECO_SPEF)
-  }
-  timing_summary design
-}
+# Setup repair sizes cells up (its size-up move also takes a faster threshold
+# voltage where that serves); the second ECO round swaps threshold voltages
+# along the paths that are left.
 if {"setup" in $repairs} {
-  log_cmd repair_timing -setup -sequence sizeup,vt_swap -verbose
+  log_cmd repair_timing -setup -sequence sizeup -verbose
 }
 if {"hold" in $repairs} {
   set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
@@ -203,6 +191,34 @@ if {"hold" in $repairs} {
   hold_pins $name $hold_margin 35.0 130.0 50.0
   log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
   hold_pins $name $hold_margin 35.0 130.0 50.0
+}
+# Slew and capacitance repair comes last. repair_design reads only the
+# resizer's own parasitics estimate, and once estimate_parasitics has run, the
+# resizer keeps reading its estimate for the nets that a later repair touches.
+# With this step first, setup repair on B0's ECO of run r13 reported no
+# failing endpoint where the route that followed read -760.5 ps at the slow
+# corner. With the SPEF alone and the global router's incremental mode
+# started, repair_timing -setup on A0's routed database of run r12 took
+# -256.0 ps to -202.0 ps (total -15.65 to -2.11 ns), and reading the SPEF
+# again gave -202.5 ps: setup and hold are repaired on the SPEF.
+if {"design" in $repairs} {
+  # With no estimate, repair_design falls back to wire-load models
+  # (EST-0027), which see no long wire. In the ECO on B0 it then found 421 slew violations where the
+  # SPEF showed 1,708 pins, and left 645. It runs here on the placement
+  # estimate (Steiner trees of the placed pins), and the SPEF is read again
+  # afterwards for the nets that it covers; the nets that repair_design made
+  # or split keep their estimate until the routed database is extracted.
+  # The estimate stays far below the extraction on long nets: at the 1,190
+  # pins over the slew limit on A0's routed database of run r12 it read a
+  # median of half the SPEF's slew at the slow corner (a tenth of them under
+  # a quarter), so no slew margin makes it see them. A margin of 40% caught
+  # 556 of those pins and flagged 5,868 pins in all; none is set.
+  log_cmd estimate_parasitics -placement
+  log_cmd repair_design -verbose
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  timing_summary design
 }
 timing_summary repaired
 
