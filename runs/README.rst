@@ -496,3 +496,15 @@ working build at the same commit.
      - 101,845
      - 13,769.0
      - ``016-eco-displacement-and-vt-round.rst``
+   * - r13
+     - ``6206693``
+     - b0
+     - r11's route through the ECO stage, threshold-voltage round and final stage under make, sign-off in full: SIGNOFF FAIL, 21 checks passed (drc, lvs, rtl among them); routing (no violation), grid and ir failed only on pending rows that no longer fail
+     - -405.5 (SS)
+     - -6,158
+     - -7.4 (FF)
+     -
+     - 0
+     - 101,860
+     - 13,767.7
+     - ``017-b0-eco-and-spef-repair.rst``
