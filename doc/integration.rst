@@ -68,9 +68,20 @@ block's flow does, so the variable must be left unset at the chip level.
 
 ``make pins REV=a0`` or ``REV=b0`` writes the pin list of the routed
 database to ``doc/pins_REV.csv``, one line for each signal port with its
-edge, layer and pin centre. ``doc/pins_a0.csv`` holds the pins of A0's
-routed database of run r8. B0 has no routed database yet, so neither its
-views nor its pin list exist.
+edge, layer and pin centre. The committed lists come from the final
+databases of run r13 (A0 at commit ``9bf7872``, B0 at ``6206693``), and
+``make pin-compare`` passes on them (1,167 ports; east pins moved by
+-10.206 um with the edge).
+
+The views of both revisions were built from those same databases
+(``make views-files -j 1``; 433 s for A0 and 438 s for B0, each session
+between 22 and 73 s). In both, the func models give timing arcs to 1,150 of
+their 1,169 ports and the shift models to 1,165: the func models have no
+arc at ``scan_en`` and the sixteen ``scan_in`` ports (held by case analysis
+or false in that mode), and both leave out VDD and VSS. The fast and the
+slow model differ as their corners do (clock to ``dec_tvalid``, first
+table entry: 536 ps fast, 889 ps slow, B0). These views are of databases
+that are not signed off (``signoff/pending``).
 
 Corners and modes
 -----------------

@@ -508,3 +508,15 @@ working build at the same commit.
      - 101,860
      - 13,767.7
      - ``017-b0-eco-and-spef-repair.rst``
+   * - r13
+     - ``9bf7872``
+     - a0
+     - r11's route through the ECO stage with setup and hold repaired on the SPEF, threshold-voltage round and final stage under make, sign-off in full: SIGNOFF FAIL, 22 checks passed (drc, lvs, routing, grid, ir, rtl among them); rtl and ir failed only on stale pending rows
+     - -258.5 (SS)
+     - -17,300
+     - -63.1 (FF)
+     -
+     - 0
+     - 102,670
+     - 13,990.1
+     - ``017-b0-eco-and-spef-repair.rst``
