@@ -321,18 +321,19 @@ B0        192 on 16 straps      204 on 17 straps
 ========  ====================  ====================
 
 The static drop was measured with these feed points by sign-off's drop
-analysis on the routed databases of run r12 (record
-``runs/016-eco-displacement-and-vt-round.rst``), against the limit of
+analysis on the routed databases of run r13 (record
+``runs/017-b0-eco-and-spef-repair.rst``), against the limit of
 ``specification.rst``:
 
 ========  ==================  ==================
 revision  VDD worst drop      VSS worst rise
 ========  ==================  ==================
-A0        7.45 mV (1.06%)     8.08 mV (1.15%)
-B0        7.17 mV (1.02%)     8.72 mV (1.25%)
+A0        7.47 mV (1.07%)     7.51 mV (1.07%)
+B0        7.05 mV (1.01%)     8.74 mV (1.25%)
 ========  ==================  ==================
 
-Sign-off reports the larger of the two for each revision. An earlier
+Sign-off reports the larger of the two for each revision. Run r12 read
+1.15% (A0) and 1.25% (B0). An earlier
 floorplan (run r8) read 3.0% on VDD from one rail just under the lower tier,
 where only 7 of the usual 35 via stacks fit; the floorplan has since cut the
 row of that rail.

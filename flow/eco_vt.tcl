@@ -123,7 +123,8 @@ proc setup_vt {label hold_keep minutes} {
   set swaps 0
   set met 0
   set tried 0
-  set stop [expr {[clock seconds] + 60 * $minutes}]
+  set start [clock seconds]
+  set stop [expr {$start + 60 * $minutes}]
   foreach end $ends {
     if {[clock seconds] > $stop} {
       break
@@ -159,8 +160,8 @@ proc setup_vt {label hold_keep minutes} {
       incr met
     }
   }
-  puts [format "setup_vt %s: %d failing endpoints, %d tried in %d minutes, %d met after %d swaps" \
-    $label [llength $ends] $tried $minutes $met $swaps]
+  puts [format "setup_vt %s: %d failing endpoints, %d tried in %d s (budget %d minutes), %d met after %d swaps" \
+    $label [llength $ends] $tried [expr {[clock seconds] - $start}] $minutes $met $swaps]
 }
 
 if {![env_var_equals ECO_VT_SKIP_SETUP 1]} {
@@ -178,7 +179,8 @@ proc hold_vt {label margin setup_keep minutes} {
   set swaps 0
   set met 0
   set tried 0
-  set stop [expr {[clock seconds] + 60 * $minutes}]
+  set start [clock seconds]
+  set stop [expr {$start + 60 * $minutes}]
   foreach end $ends {
     if {[clock seconds] > $stop} {
       break
@@ -212,8 +214,8 @@ proc hold_vt {label margin setup_keep minutes} {
       incr met
     }
   }
-  puts [format "hold_vt %s: %d endpoints under %.1f ps, %d tried in %d minutes, %d met after %d swaps" \
-    $label [llength $ends] $margin $tried $minutes $met $swaps]
+  puts [format "hold_vt %s: %d endpoints under %.1f ps, %d tried in %d s (budget %d minutes), %d met after %d swaps" \
+    $label [llength $ends] $margin $tried [expr {[clock seconds] - $start}] $minutes $met $swaps]
 }
 
 if {![env_var_equals ECO_VT_SKIP_HOLD 1]} {

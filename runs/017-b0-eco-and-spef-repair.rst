@@ -1,5 +1,5 @@
-ECO on the SPEF, B0 through the ECO stage under make, and the causes of the slew misses
-=====================================================================================
+ECO repair on the SPEF, both revisions through the ECO under make, and the causes of the misses
+===============================================================================================
 
 Run r13 took B0's routed database of run r11 through the ECO stage, the
 threshold-voltage round and the final stage under ``make`` at commit
@@ -8,7 +8,10 @@ mode, keep-out strips under the lower tier, no legalization padding, one
 reroute of a few leftover violations), then through the sign-off command in
 full. Reading that run and A0's run r12 found why the ECO's setup repair
 and the slew repair miss what sign-off sees, and the ECO was changed
-(commit ``9bf7872``). The stages before the ECO were not run again.
+(commit ``9bf7872``); A0's route of run r11 then went through the changed
+ECO, the threshold-voltage round and the final stage under ``make``, and
+through the sign-off command in full. The stages before the ECO were not run
+again for either revision.
 
 B0 through the ECO under make (commit 6206693)
 ----------------------------------------------
@@ -85,6 +88,91 @@ estimate reads the same database 106 ps better than the extraction. The
 ECO now repairs setup (``-sequence sizeup``; its size-up move also took 753
 faster flavours on A0) and hold first, on the SPEF, and runs
 ``repair_design`` on the estimate last.
+
+A0 through the ECO on the SPEF (commit 9bf7872)
+-----------------------------------------------
+
+A0's ECO stage ran under ``make`` from the route of run r11, with no step
+by hand (r12's A0 database had rested on two one-off sessions), and ended
+with no routing violation in 4,857 s; its detailed route took 4,042 s at
+14 threads, five passes, 43.8 GB at peak. Setup repair resized 4,523 cells
+(3,770 up, 753 faster flavours), hold repair and ``hold_pins`` added cells,
+677 cells were added in all and 1,843 resized to another width, and 102
+resized cells that legalization moved more than 3 um were restored. Its
+timing lines, now on the SPEF (slow corner)::
+
+    5_4_eco before     slow  setup WNS   -696.3 ps, 2274 failing endpoints
+    5_4_eco hold_1     slow  setup WNS   -459.9 ps, 1557 failing endpoints
+    5_4_eco design     slow  setup WNS   -298.4 ps, 1393 failing endpoints
+    5_4_eco legalized  slow  setup WNS   -408.9 ps, 1489 failing endpoints
+    5_4_eco hold_1     fast  hold  WNS    -58.6 ps, 20 failing endpoints
+    5_4_eco legalized  fast  hold  WNS    -58.6 ps, 35 failing endpoints
+
+(The step from -459.9 to -298.4 ps at "design" comes with reading the SPEF
+again after ``repair_design``; the resizer's state between the two reads was
+not examined further.) The threshold-voltage round (467 s) read the ECO's
+route, extracted, and swapped 1,871 cells::
+
+    5_5_eco_vt before  slow  setup WNS   -287.1 ps, 1578 failing endpoints
+    5_5_eco_vt swapped slow  setup WNS   -258.5 ps, 371 failing endpoints
+    5_5_eco_vt swapped fast  hold  WNS    -63.1 ps, 22 failing endpoints
+
+The ECO's own route thus read -287.1 ps where r12's, repaired on the
+estimate, read -510.8 ps. The final stage took 470 s and the sign-off
+command 1,549 s (``--record``, 8 jobs): SIGNOFF FAIL, 22 checks passed. It
+read an older pending list in A0's work folder, so rtl and ir failed
+only on rows under which nothing fails any more; a partial run
+(``--only slack,clocks,electrical,grid,ir,rtl,record``, 18 min) with this
+run's rows in ``signoff/pending`` then found every row failing as written
+and grid, ir and rtl passing.
+
+====================  ===================  ====================
+sign-off item (A0)    r12                  r13
+====================  ===================  ====================
+setup func SS         -256.0 ps (423,      -258.5 ps (397,
+                      15.64 ns in all)     17.3 ns in all)
+setup func TT         -65.0 ps (8)         -73.5 ps (7)
+setup func FF         -15.0 ps (1)         -9.1 ps (1)
+output setup SS       -1.2 ps              met
+hold func FF          -41.8 ps (16)        -63.1 ps (25)
+hold func SS / TT     -0.5 ps / met        met / -14.7 ps (2)
+clock slew TT         364.1 ps (337)       364.1 ps (335)
+port skew SS          100.5 ps (20)        100.8 ps (33)
+slew SS               1,190 pins           1,140 pins
+capacitance           32 pins              2 pins
+ir drop               1.15%                1.07%
+power                 135.8 mW             136.0 mW
+cells, cell area      102,690, 13,928.9    102,670, 13,990.1
+====================  ===================  ====================
+
+So the honest repair leaves A0 where r12's route and its luck left it in
+the worst setup path, with more total negative slack and worse fast hold,
+but the database now comes from the scripts alone. The hold repair is the
+cause of the hold figure: on the SPEF it sees that the lane paths
+(``q_registered`` to ``final_row``) fail setup as well and inserts nothing
+on them, where on the estimate setup had looked met. Those paths launch and
+capture on different gated branches of the tree, so their cure is in the
+tree stage. Worst setup endpoints by kind (SS): 88 ``app_v2`` and 47
+``app_v0`` write-data pins, 85 ``final_row``, 62 ``q_read``, 56
+``running_row``, 24 ``stage_data``, 12 ``ring_node.registers.last``. The
+worst path is the one of r12: ``lane_control[5]`` to ``q_read[4]`` through
+an AO21x2 that drives 68 fF of wire (944 ps of slew at its load on r12's
+SPEF, 317 ps of wire delay).
+
+A0's own checks pass on the final database: floorplan (42.63%, aspect
+1.399), layout (SLVT 9.23%), scan shift through all 16 chains (19 of 19,
+260 s) and the four-state check (9 of 9).
+
+Hand-off views
+--------------
+
+``make views-files -j 1`` built the views of both r13 databases, one
+OpenROAD session at a time beside the other runs: 433 s for A0 and 438 s for
+B0 (abstract 22 to 28 s, each SPEF 60 to 72 s, each timing model 62 to
+73 s). Every model has timing arcs on 1,150 of its 1,169 ports in func mode
+and 1,165 in shift mode (func: no arc at ``scan_en`` and ``scan_in``; VDD
+and VSS have none). The pin lists written from the two databases equal the
+committed ones, and ``make pin-compare`` passes.
 
 Why the slew misses are not repaired
 ------------------------------------

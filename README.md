@@ -9,52 +9,62 @@ single-port SRAM macros, delivered as revision A0 and as revision B0, which
 cedes a strip along the east edge. The block is one flat level, so no timing
 across a hierarchy is needed.
 
-![A0 routed, run r12: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
+![A0 routed, run r13: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
 
-![A0 signal wiring from the GDS of run r12: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
+![A0 signal wiring from the GDS of run r13: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
 
-![B0 routed, run r12, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
+![B0 routed, run r13, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
 
 ## Status
 
-The block is not signed off. The latest sign-off runs are those of run r12
-(`runs/016-eco-displacement-and-vt-round.rst`): A0 from its routed
-database of run r11 through the ECO stage of commit `b8bb05c` and the
-threshold-voltage round of commit `b5bce39`, and B0 from its ECO result of
-run r11 (ECO of commit `2288c80`) through the same threshold-voltage round.
-`signoff/pending` lists every failing item with its figure and cause. What
-stands, as of the commit that last changed that record:
+The block is not signed off. The latest sign-off runs are those of run r13
+(`runs/017-b0-eco-and-spef-repair.rst`): each revision's route of run r11
+through the ECO stage, the threshold-voltage round and the final stage under
+`make`, A0 at commit `9bf7872` (setup and hold repaired on the extracted
+parasitics) and B0 at commit `6206693` (the ECO before that change).
+`signoff/pending` lists every failing item with its figure and cause; a
+partial sign-off run on A0 found each of its rows failing as written. What
+stands, as of commit `f50b3b9`:
 
-- A0, run r12: SIGNOFF FAIL, 22 checks passed, among them drc, lvs,
-  routing (no violation), grid, ir (1.15% drop), rtl, equiv, gatesim,
-  crossings and power (135.8 mW). Its remaining failures are four stale
-  pending rows, since removed, and these misses: setup -256.0 ps at SS
-  (423 endpoints), -65.0 ps at TT (8), -15.0 ps at FF (1), one output at
-  -1.2 ps; hold -41.8 ps at FF (16 endpoints in lane 11) and -0.5 ps at SS
-  (1); 1,190 slew and 32 capacitance pins at SS; clock slew 364.1 ps at TT
-  (337 pins); port skew 100.5 ps (20 of 1,120 port registers). Its own
-  checks pass on the same databases: floorplan (42.63%), layout (SLVT
-  9.19%) and scan shift through all 16 chains.
-- B0, run r12: SIGNOFF FAIL, 21 checks passed, among them drc, lvs, rtl,
-  equiv, gatesim, grid (the 298 unpowered cells of r11 now connected) and
-  ir (1.25% drop). Misses: setup -592.9 ps at SS (264 endpoints, -999.8 in
-  r11), -273.7 ps at TT, -179.9 ps at FF; hold -9.0 ps at FF and -88.8 ps in
-  shift (the `scan_in` paths, since B0's ECO predates that fix); pulse
-  width, clock slew (472.8 ps) and port skew (134.6 ps) at the pass-through's
-  `out_valid`; 1,359 slew and 22 capacitance pins; the one M3 spacing at
-  `q_v1`. Its layout check (SLVT 7.39%) and scan shift through all 16
-  chains pass on the same database.
-- The ECO stage now times `scan_in` as shift mode does (A0's shift-mode hold
-  at SS went from -156.1 ps in r8, on scan_in paths, to -0.5 ps), keeps wires out of a band under the
-  lower tier's macros, leaves out the padding that had pushed resized cells
-  up to 58 um out of full rows (A0's setup on the ECO's route then read
-  -510.8 ps against -942.6), and routes again the nets of a few violations
-  left over its input's. Its repair is still judged on the first route's
-  wires, which the ECO then routes again.
+- A0, run r13: SIGNOFF FAIL, 22 checks passed, among them drc, lvs,
+  routing (no violation), grid, ir (1.07% drop), rtl, equiv, gatesim,
+  crossings and power (136.0 mW); rtl and ir failed only on stale pending
+  rows of its work folder. Misses: setup -258.5 ps at SS (397 endpoints,
+  17.3 ns in all; r12: -256.0 ps, 423, 15.64 ns), -73.5 ps at TT (7), -9.1
+  ps at FF (1); hold -63.1 ps at FF (25 endpoints, lanes 9, 11, 24, 25 and
+  27 among them) and -14.7 ps at TT (2); 1,140 slew and 2 capacitance pins
+  at SS (r12: 32); clock slew 364.1 ps at TT (335 pins); port skew 100.8 ps
+  (33 of 1,120 port registers). Its own checks pass on the same database:
+  floorplan (42.63%), layout (SLVT 9.23%), scan shift through all 16 chains
+  and the four-state check. This database comes from the scripts alone; r12's
+  had rested on two steps run by hand.
+- B0, run r13 (`runs/017-b0-eco-and-spef-repair.rst`): its route of run
+  r11 through the ECO stage, the threshold-voltage round and the final stage
+  under `make` at commit `6206693`. SIGNOFF FAIL, 21 checks passed, among
+  them drc, lvs, rtl, equiv and gatesim; routing (no violation), grid and ir
+  (1.25% drop) failed only on stale pending rows, since removed. Misses:
+  setup -405.5 ps at SS (162 endpoints; r12: -592.9), -119.8 ps at TT, met
+  at FF; hold -7.4 ps at FF (2 endpoints); shift-mode hold now met; pulse
+  width, clock slew (477.9 ps) and port skew (136.5 ps) at the
+  pass-through's `out_valid`; 1,356 slew and 31 capacitance pins. Its own
+  checks pass on the same database: layout (SLVT 7.08%), scan shift through
+  all 16 chains and the four-state check.
+- The ECO stage times `scan_in` as shift mode does, keeps wires out of a
+  band under the lower tier's macros, leaves out the padding that had pushed
+  resized cells out of full rows, routes again the nets of a few violations
+  left over its input's, and (from `9bf7872`) repairs setup and hold on the
+  extracted parasitics before `repair_design` makes its estimate: on A0 the
+  ECO's own route then read -287.1 ps at SS, against -510.8 ps when the
+  repair had timed the placement estimate. The estimate reads a median of
+  half the extracted slew on long nets, so `repair_design` still misses most
+  slew violations.
 - The threshold-voltage round (`make eco-vt`) extracts the ECO's route and
-  swaps flavours only, with no cell moved and no wire touched: on A0 it
-  took slow setup from -510.8 to -256.0 ps, and sign-off read the same
-  -256.0 ps on the same database.
+  swaps flavours only, with no cell moved and no wire touched: on A0 it took
+  -287.1 to -258.5 ps, and sign-off read the same -258.5 ps.
+- Hand-off views of both r13 databases are built (`make views-files`, about
+  7 minutes a revision, into `build/views/REV`, not committed); the pin lists
+  `doc/pins_a0.csv` and `doc/pins_b0.csv` are written from the same
+  databases and `make pin-compare` passes on them.
 - Function: the reference model writes the vectors and the RTL matches it
   bit for bit: sign-off's `bench` passes all runs, `coverage` passes, and
   `mutants` passes (two survivors that change nothing at the ports, as
@@ -64,36 +74,32 @@ stands, as of the commit that last changed that record:
   the lane write gate, a later commit restates one check-memory select so
   that Icarus elaborates it, with the logic unchanged, and two changes let
   sign-off's rtl check match the netlist's registers (record 013); the
-  rtl check's register comparison passes on both revisions in run r12.
-- Synthesis gives 81,787 cells at 32 lanes (sign-off's count of run r12),
+  rtl check's register comparison passes on both revisions in runs r12 and
+  r13.
+- Synthesis gives 81,787 cells at 32 lanes (sign-off's count of runs r12 and r13),
   not the estimate of about 50,000; the specification gives the measured
   count and the reason.
 - CI synthesizes, scan-inserts and places A0 from a clean clone, and
   `signoff run --early` and the floorplan check pass on the placed database.
-- Pin lists: `doc/pins_a0.csv` from r8's routed A0 and `doc/pins_b0.csv`
-  from r11's routed B0 (no later stage moves a pin); `make pin-compare`
-  passes on them.
 - Specification, interface, integration notes, floorplan derivation and the
   design review table are in `doc/`.
 
 Open:
 
 - Every row of `signoff/pending`.
-- A0's routed database of r12 rests on two steps run by hand on the ECO's
-  database: the keep-out strips of its first attempt removed (the script
-  now draws them on M1 to M3 only) and the three shorts of its second
-  attempt routed again (the script now does that itself). `make` from a
-  clean checkout has not yet run the present ECO script.
-- B0's ECO has not been run with the fixes of run r12.
-- Timing after routing: the ECO's repair still sees the first route's
-  wires; the `wd_in` hold cells stand far from their pins in the full north
-  strip; slew on long nets is not seen before extraction; the port banks
-  and clock slew of the tree did not hold once routed.
+- B0's ECO has not been run with the repair on the extracted parasitics.
+- Timing after routing: the `wd_in` hold cells of the tree stage stand far
+  from their pins in the full north strip; slew on long nets is not repaired
+  on the extracted parasitics; the lane paths that fail both setup and fast
+  hold launch and capture on different gated branches; the tree's leaf nets
+  are routed on M2 and M3, where the tree builder assumed M5, which is the
+  cause of the clock slew (record 017); the port banks did not hold once
+  routed. These need the tree stage of both revisions built again.
 - A clean `make signoff` of both revisions within one session: a detailed
   route or an ECO of either revision takes 40 to 44 GB and over an hour at
-  fourteen threads, so none run side by side on this machine.
-- The hand-off views have scripts (`flow/views.mk`) but no run on final
-  databases of both revisions; release 1.0 is not made.
+  fourteen threads, so none run side by side on this machine, and one
+  revision's route, ECO and sign-off take about four hours.
+- Release 1.0 is not made: it needs that clean run.
 - A weakness found while building the parity run: a codeword that converges
   but keeps one unsatisfied check row can fall apart in the next iterations
   (one wrong bit at frame 20, about 8,300 by frame 37 in the model with steep
@@ -103,26 +109,26 @@ Open:
 ## Targets and results
 
 Sign-off's own figures from the routed databases with extracted parasitics,
-run r12 (`runs/016-eco-displacement-and-vt-round.rst`, `runs/signoff.csv`):
-A0 with the ECO of commit `b8bb05c` and the threshold-voltage round of
-commit `b5bce39`, B0 with the ECO of commit `2288c80` and the same round.
+run r13 (`runs/017-b0-eco-and-spef-repair.rst`, `runs/signoff.csv`): A0
+through the ECO and threshold-voltage round of commit `9bf7872`, B0 through
+those of commit `6206693`, each from its route of run r11.
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
-| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -256.0 ps, 423 endpoints (SS); -65.0 ps (TT); -15.0 ps (FF); hold WNS -41.8 ps (func FF), -0.5 ps (shift SS) | setup WNS -592.9 ps, 264 endpoints (SS); -273.7 ps (TT); -179.9 ps (FF); hold WNS -9.0 ps (func FF), -88.8 ps (shift SS) |
+| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -258.5 ps, 397 endpoints (SS); -73.5 ps (TT); -9.1 ps (FF); hold WNS -63.1 ps (FF), -14.7 ps (TT), both modes | setup WNS -405.5 ps, 162 endpoints (SS); -119.8 ps (TT); met (FF); hold WNS -7.4 ps (FF), both modes |
 | ring clock | 10 ns, asynchronous | met in both modes | met in both modes |
 | throughput | iteration cycles x lanes at most 70,656 | 1,984 x 32 = 63,488 | the same |
-| cells | ceiling 100,000, planned about 50,000 | 81,787 synthesized, 102,690 placed | 81,787 synthesized, 101,845 placed |
-| SLVT share | at most 32% of cells | 9.19% (`make check-layout`, passed) | 7.39% (`make check-layout`, passed) |
+| cells | ceiling 100,000, planned about 50,000 | 81,787 synthesized, 102,670 placed | 81,787 synthesized, 101,860 placed |
+| SLVT share | at most 32% of cells | 9.23% (`make check-layout`, passed) | 7.08% (`make check-layout`, passed) |
 | utilization | A0 43%, B0 48% | 42.63% at placement (`make check-floorplan-rev`, passed) | 47.57% (r10's placed database) |
 | aspect ratio | 1.4 tall to 1 wide (A0) | 1.399 (188.30 x 263.52 um core) | 178.09 x 263.52 um core |
-| port registers | within 46.85 ps of the mean arrival | 20 of 1,120 over, worst 100.5 ps (SS) | 526 of 1,120 over, worst 134.6 ps (SS) |
-| clock slew | at most 60 ps at TT | 364.1 ps at 337 pins | 472.8 ps at 22 pins |
-| signal slew, load | 320 ps, Liberty's capacitance limits | 1,190 slew pins, 32 capacitance pins (SS) | 1,359 slew pins, 22 capacitance pins (SS) |
-| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.51 m), none on M1, M8, M9 | wires on M2 to M7 (1.42 m), none on M1, M8, M9 |
-| static IR drop | under 3% per rail | 1.15% (8.1 mV) | 1.25% |
-| power | no limit; measured on the workload | 135.8 mW | 134.4 mW |
-| DRC, LVS | clean | DRC, LVS and routing passed | DRC and LVS passed; routing: 1 M3 spacing |
+| port registers | within 46.85 ps of the mean arrival | 33 of 1,120 over, worst 100.8 ps (SS) | 526 of 1,120 over, worst 136.5 ps (SS) |
+| clock slew | at most 60 ps at TT | 364.1 ps at 335 pins | 477.9 ps at 21 pins |
+| signal slew, load | 320 ps, Liberty's capacitance limits | 1,140 slew pins, 2 capacitance pins (SS) | 1,356 slew pins, 31 capacitance pins (SS) |
+| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.50 m), none on M1, M8, M9 | wires on M2 to M7 (1.41 m), none on M1, M8, M9 |
+| static IR drop | under 3% per rail | 1.07% | 1.25% (8.7 mV) |
+| power | no limit; measured on the workload | 136.0 mW | 134.3 mW |
+| DRC, LVS | clean | DRC, LVS and routing passed | DRC, LVS and routing passed |
 | sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 22 checks passed | SIGNOFF FAIL, 21 checks passed |
 
 ## Layout of the repository
@@ -173,7 +179,9 @@ kit or of the flow is copied into the repository.
 | `make power-sources REV=a0` | rewrites the feed points of `signoff/sungrebe_REV.toml` from the floorplan |
 | `make four-state` | the four-state reset check in Icarus (`tests/four_state/`) |
 | `make cases` | rewrites `tests/cases` from the model |
-| `make synth floorplan place cts groute route eco final REV=a0` | one stage of the flow; each stage keeps its database under `build/flow/REV` and is redone only when its inputs change; detailed route stops after 20 passes (`flow/stages/droute.mk`); `eco` repairs timing on the routed database (`flow/eco.tcl`) and, when it fails, passes the routed database on unchanged and leaves `build/flow/REV/eco.failed`, which fails `make signoff` |
+| `make synth floorplan place cts groute route eco eco-vt final REV=a0` | one stage of the flow; each stage keeps its database under `build/flow/REV` and is redone only when its inputs change; detailed route stops after 20 passes (`flow/stages/droute.mk`); `eco` repairs timing on the routed database (`flow/eco.tcl`) and, when it fails, passes the routed database on unchanged and leaves `build/flow/REV/eco.failed`, which fails `make signoff`; `eco-vt` swaps threshold voltages along the failing paths of the ECO's extracted route (`flow/eco_vt.tcl`) |
+| `make views REV=a0` | hand-off views of a revision's final database into `build/views/REV`: GDS, abstract LEF, netlists, SPEF of each corner, SDC of each mode, a timing model for each mode and corner, each in an OpenROAD session of its own (`flow/views.mk`, `doc/integration.rst`) |
+| `make pins REV=a0`, `make pin-compare` | the pin list `doc/pins_REV.csv` from the final database, and the comparison of A0's and B0's lists; `make pin-compare-test` shows that it rejects bad lists |
 | `make picture REV=a0` | redraws `doc/layout_REV.png` from the routed database and `doc/layout_REV_routed.png` from its GDS |
 | `make congestion-picture REV=a0` | draws where the global router overflowed in its rounds (`doc/congestion_REV.png`) and lists the most congested columns |
 
