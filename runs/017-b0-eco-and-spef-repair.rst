@@ -210,8 +210,10 @@ and 104 ps of wire delay on the SPEF. Its wires: 28 um on M2, 115 on M3,
 18 on M4, 32 on M5, 6 on M6, 104 vias; its global-route guides lie mostly
 on M2 and M3, the same before and after the ECO. The flow gives clock nets
 M5 to M7 (``set_routing_layers -clock M5-M7``) and the tree builder
-estimates clock wires on M5, but the global router keeps that range for the
-tree's inner nets and routes the leaf nets on the signal layers. The cure
+estimates clock wires on M5, but this leaf net's guides lie mostly on M2
+and M3, so the global router did not hold it to the clock range. Whether it
+does so for every leaf net, and why, was not traced (only this net and
+``clknet_3_6_0__075518_``, with 16 um on M2 and 21 on M3, were read). The cure
 belongs to the tree stage (leaf clusters sized for M2 and M3 wires, or the
 leaf nets held on upper layers), and needs both revisions rebuilt from the
 tree; it was not run here.

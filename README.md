@@ -91,9 +91,9 @@ Open:
 - Timing after routing: the `wd_in` hold cells of the tree stage stand far
   from their pins in the full north strip; slew on long nets is not repaired
   on the extracted parasitics; the lane paths that fail both setup and fast
-  hold launch and capture on different gated branches; the tree's leaf nets
-  are routed on M2 and M3, where the tree builder assumed M5, which is the
-  cause of the clock slew (record 017); the port banks did not hold once
+  hold launch and capture on different gated branches; the leaf net of the
+  worst clock pin is routed on M2 and M3, where the tree builder assumed M5,
+  and reads 346 ps of slew against 58 on the tree's estimate (record 017); the port banks did not hold once
   routed. These need the tree stage of both revisions built again.
 - A clean `make signoff` of both revisions within one session: a detailed
   route or an ECO of either revision takes 40 to 44 GB and over an hour at
