@@ -146,8 +146,8 @@ those of commit `6206693`, each from its route of run r11.
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 
-CI (`.ci/run`) took 18 min 53 s in a clean clone of commit `a7efd84` (five of
-five stages passing, with no flow run beside it), 16 min 29 s in one of commit `2288c80` (five of
+CI (`.ci/run`) took 20 min 19 s in a clean clone of commit `f50b3b9` (five of
+five stages passing, with no flow run beside it), 18 min 53 s in one of commit `a7efd84`, 16 min 29 s in one of commit `2288c80` (five of
 five stages passing, beside B0's final stage and sign-off), 20 min 15 s in a clean clone of commit `755c224` and
 24 min 49 s in one of commit `ca550fc` (run r10, each while two global
 routes ran on the machine; placement alone took 13 minutes at four threads in
