@@ -150,7 +150,14 @@ the worst setup path, with more total negative slack and worse fast hold,
 but the database now comes from the scripts alone. The hold repair is the
 cause of the hold figure: on the SPEF it sees that the lane paths
 (``q_registered`` to ``final_row``) fail setup as well and inserts nothing
-on them, where on the estimate setup had looked met. Those paths launch and
+on them, where on the estimate setup had looked met. ``hold_pins`` in the
+ECO's log::
+
+    hold_pins 5_4_eco: core.g_lane[9].lane.final_row[18]$_DFFE_PP_/D -58.6 ps, no pin on its path has setup slack for a cell
+    hold_pins 5_4_eco: core.g_lane[11].lane.final_row[19]$_DFFE_PP_/D -51.2 ps, no pin on its path has setup slack for a cell
+    hold_pins 5_4_eco: core.g_lane[25].lane.final_row[6]$_DFFE_PP_/D -46.9 ps, no pin on its path has setup slack for a cell
+
+and the same for four more endpoints. Those paths launch and
 capture on different gated branches of the tree, so their cure is in the
 tree stage. Worst setup endpoints by kind (SS): 88 ``app_v2`` and 47
 ``app_v0`` write-data pins, 85 ``final_row``, 62 ``q_read``, 56
