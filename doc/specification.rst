@@ -60,16 +60,34 @@ value         bits   range               notes
 ============  =====  ==================  ==========================================
 APP           6      -31 to +31          saturated, -32 is never stored
 channel LLR   6      -31 to +31          table entries, saturated when written
-Q             7      -45 to +45          ``APP - R_old``, no saturation needed
-R             5      -14 to +14          check-to-variable message
-minimum       4      0 to 15             ``min(|Q|, 15)``
+Q             7      -42 to +42          ``APP - R_old``, no saturation needed
+R             5      -11 to +11          check-to-variable message
+minimum       4      0 to 12             ``min(|Q|, 12)``
 ============  =====  ==================  ==========================================
 
-The minima are clamped at 15, well inside the APP range. With minima up to
-31 the messages grow as large as the saturated APP values, ``Q`` collapses
-to about 1 on every saturated bit, and a codeword that has converged falls
-apart in the next iterations (in the model, 0 of 8 noisy pairs converged at
-limit 16, against 8 of 8 with the clamp at 15).
+The APP holds the channel value and up to three messages in six bits, so a
+write-back can clip, and the part of ``R_new`` that did not fit is then not
+in the APP when the next visit of the layer takes ``R_old`` out again. Left
+alone, each rise and fall of a message on a saturated bit lowers that bit for
+good, the loss spreads through the row minima, and a codeword that was right
+falls apart in later iterations. Three rules keep this from undoing a
+correction:
+
+- A saturated value is taken whole where the message to be taken out has its
+  sign (step 1 below, and likewise in the neighbor adjust), because the
+  write that added it may have clipped.
+- The minima are clamped at 12, which leaves a converged bit (APP 31,
+  messages 11) with a ``Q`` of 20 or more, well above the clamp, so that one
+  weaker message does not pull it down to the row minimum.
+- A codeword that has converged is frozen (see Early stop and iteration
+  limit), so no later iteration can change its decisions.
+
+``model/collapse_study.py`` counts such losses over random jobs. With these
+rules no victim was lost of 150 read at 0.2 to 0.4% weak errors beside an
+unreadable aggressor with the reset tables, nor of the 105 (in 150) that
+tables of +31, +20, -20 and -31 decode at limit 1 and that were run again at
+limits 2, 4, 8 and 16. At a read noise of 0.42 on both codewords, 7 of 150
+jobs leave with a wrong bit at limit 16.
 
 The hard decision of a value is its sign bit: 1 for a negative value, 0 for
 zero or a positive one. ``sat(x)`` limits ``x`` to -31 to +31.
@@ -81,8 +99,10 @@ For a layer of weight ``w`` and each row ``r``, with ``a[p]`` the APP value
 that row ``r`` sees at position ``p`` (after the neighbor adjust, for the
 victim):
 
-1. ``Q[p] = a[p] - R_old[p]``.
-2. ``m[p] = min(|Q[p]|, 15)`` and ``q[p]`` is the sign bit of ``Q[p]``.
+1. ``Q[p] = a[p] - R_old[p]``, except that ``Q[p] = a[p]`` where ``a[p]`` is
+   +31 and ``R_old[p]`` is positive, or ``a[p]`` is -31 and ``R_old[p]`` is
+   negative.
+2. ``m[p] = min(|Q[p]|, 12)`` and ``q[p]`` is the sign bit of ``Q[p]``.
 3. ``min1`` is the smallest ``m[p]``, ``idx`` the first position that holds it,
    and ``min2`` the smallest ``m[p]`` over the other positions (equal to
    ``min1`` when two positions tie).
@@ -118,7 +138,8 @@ victim's value becomes
 
 ``sat(a + VIC_LLR[4 * level + 2 * new + h] - VIC_LLR[4 * level + 2 * old + h])``
 
-before it enters the lanes. The decision last applied to a victim bit always
+before it enters the lanes, except that a value at +31 is left as it is when
+the table difference is negative, and a value at -31 when it is positive. The decision last applied to a victim bit always
 equals the aggressor's decision as read in the current layer, because the
 victim reads a column in every layer in which the aggressor writes it, so no
 store of applied decisions is needed.
@@ -185,7 +206,10 @@ every bit of the layer the raw SRAM read, the lane input and the written
 value have the same decision. An adjuster flip therefore counts as a change.
 Each codeword keeps a count of consecutive clean layers (0 to 16), cleared at
 the job start and on any layer that is not clean. A codeword has converged
-when its count is 16.
+when its count is 16, and it is then frozen for the rest of the job: none of
+its APP values is written again and its count stays at 16. While the
+aggressor is frozen, the victim sees no changed aggressor decision, so the
+neighbor adjust does not act.
 
 At the decision point of frame ``f`` the aggressor has written layer ``f`` and
 the victim layer ``f - 1``. If both have converged there, the job stops: no

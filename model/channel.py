@@ -88,3 +88,40 @@ def raw_errors(pair):
     agg = int(((pair.job.agg_levels.reshape(-1) >= 2) != pair.aggressor).sum())
     vic = int(((pair.job.vic_levels.reshape(-1) >= 2) != pair.victim).sum())
     return agg, vic
+
+
+# Jobs in which a right codeword could fall apart in later iterations
+
+STEEP_LEVEL_LLR = (31, 20, -20, -31)
+
+
+def weak_error_levels(rng, bits, wrong, weak):
+    """Levels of a codeword: the wrong side's weak level with probability wrong, the right
+    side's weak level with probability weak, and otherwise the right side's strong level."""
+    draw = rng.random(bits.shape)
+    strong = np.where(bits == 0, 0, 3)
+    weak_right = np.where(bits == 0, 1, 2)
+    weak_wrong = np.where(bits == 0, 2, 1)
+    return np.where(draw < wrong, weak_wrong, np.where(draw < wrong + weak, weak_right, strong))
+
+
+def unreadable_aggressor_pair(seed):
+    """A victim with 0.2 to 0.4% weak errors beside an aggressor whose levels are random."""
+    rng = np.random.default_rng(seed)
+    aggressor = random_codeword(rng).reshape(COLUMNS, CIRCULANT)
+    victim = random_codeword(rng).reshape(COLUMNS, CIRCULANT)
+    hints = rng.integers(0, 2, (COLUMNS, CIRCULANT))
+    agg_levels = rng.integers(0, 4, (COLUMNS, CIRCULANT))
+    vic_levels = weak_error_levels(rng, victim, rng.uniform(0.002, 0.004), 0.3)
+    return Pair(aggressor.reshape(-1), victim.reshape(-1), Job(hints, agg_levels, vic_levels))
+
+
+def steep_pair(seed):
+    """Both codewords with 0.1% weak errors, for the tables of STEEP_LEVEL_LLR."""
+    rng = np.random.default_rng(seed)
+    aggressor = random_codeword(rng).reshape(COLUMNS, CIRCULANT)
+    victim = random_codeword(rng).reshape(COLUMNS, CIRCULANT)
+    hints = rng.integers(0, 2, (COLUMNS, CIRCULANT))
+    agg_levels = weak_error_levels(rng, aggressor, 0.001, 0.3)
+    vic_levels = weak_error_levels(rng, victim, 0.001, 0.3)
+    return Pair(aggressor.reshape(-1), victim.reshape(-1), Job(hints, agg_levels, vic_levels))

@@ -75,8 +75,12 @@ def check_lane_update():
     expect("tie: idx and minima", (record.idx[0], record.min1[0], record.min2[0], record.sgn[0]) == (1, 3, 3, 1))
 
     written, record = model.lane_update(column([31, 30, -31, 31]), column([-14, 0, 14, -9]))
-    expect("Q of 45 clamps the minimum to 15", (record.min1[0], record.min2[0]) == (15, 15))
-    expect("write-back saturates at +31 and -31", written[:, 0].tolist() == [31, 16, -31, 26], written[:, 0].tolist())
+    expect("Q of 45 clamps the minimum to 12", (record.min1[0], record.min2[0]) == (12, 12))
+    expect("write-back saturates at +31 and -31", written[:, 0].tolist() == [31, 19, -31, 29], written[:, 0].tolist())
+
+    written, record = model.lane_update(column([31, -31, 31, 20]), column([14, -9, -5, 14]))
+    expect("saturated a with R_old of its sign is taken whole", (record.idx[0], record.min1[0]) == (3, 6))
+    expect("held values written back", written[:, 0].tolist() == [26, -26, 31, -5], written[:, 0].tolist())
 
     written, _ = model.lane_update(column([0, 5, -6]), column([0, 0, 0]))
     expect("zero minimum: offset floors at 0, zero is positive", written[:, 0].tolist() == [-4, 5, -6], written[:, 0].tolist())
@@ -86,8 +90,8 @@ def check_lane_update():
 
 
 def scalar_row(a, r_old):
-    q = [x - r for x, r in zip(a, r_old)]
-    m = [min(abs(x), 15) for x in q]
+    q = [x if abs(x) == 31 and r * x > 0 else x - r for x, r in zip(a, r_old)]
+    m = [min(abs(x), 12) for x in q]
     idx = m.index(min(m))
     min1 = m[idx]
     min2 = min(m[:idx] + m[idx + 1:])
@@ -107,6 +111,7 @@ def check_lane_update_random():
         a = rng.integers(-31, 32, (weight, 64))
         r_old = rng.integers(-14, 15, (weight, 64))
         a[:, :8] = rng.integers(-2, 3, (weight, 8))
+        a[:, 8:24] = rng.choice([-31, 31], (weight, 16))
         written, _ = model.lane_update(a, r_old)
         for lane in range(64):
             same &= written[:, lane].tolist() == scalar_row(a[:, lane].tolist(), r_old[:, lane].tolist())
@@ -123,6 +128,14 @@ def check_adjust():
     adjusted, flips = model.adjust(raw, old, new, levels, hints, table)
     expect("adjust: new class minus old class, saturated", adjusted[0].tolist() == [12, 31, 4, 4], adjusted[0].tolist())
     expect("adjust: flips counted", flips == 2)
+
+    raw = np.array([[31, -10, 31, -31]])
+    old = np.array([[0, 0, 1, 1]], dtype=np.uint8)
+    new = np.array([[1, 1, 0, 0]], dtype=np.uint8)
+    hints = np.array([[0, 0, 1, 1]])
+    adjusted, _ = model.adjust(raw, old, new, levels, hints, table)
+    expect("adjust: saturated value kept against a change of the other sign", adjusted[0].tolist() == [31, -23, 31, -31],
+           adjusted[0].tolist())
 
 
 def check_registers():

@@ -52,8 +52,7 @@ ADJUST_TABLES = Registers(6, DEFAULT_AGG_LLR, [4, 10, 16, 22, -8, 0, 6, 14, -14,
 FLIP_TARGET = 40
 
 # Steep tables put the strongest levels at 15 or more, beyond any check message.
-# We run one iteration only, because in the next the messages of a row that
-# stays unsatisfied spread through the saturated values and the codeword falls apart.
+# One iteration is enough to show the unsatisfied row, and keeps the run short.
 STEEP_TABLES = Registers(1, *llr_tables(scale=2.6))
 
 # Column 143 has one circulant, in layer 15, so a bit there that reads wrong at

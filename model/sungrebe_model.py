@@ -9,7 +9,7 @@ from base_matrix import CIRCULANT, COLUMNS, DATA_COLUMNS, LAYERS
 
 APP_LIMIT = 31
 LLR_LIMIT = 31
-MINIMUM_LIMIT = 15
+MINIMUM_LIMIT = 12
 OFFSET = 1
 CLEAN_TARGET = LAYERS
 
@@ -121,9 +121,19 @@ def rebuild_r(record):
 
 # Lane update
 
+def extrinsic(a, r_old):
+    """Q = a - R_old, except where a is saturated and R_old has its sign.
+
+    A saturated value may hold only part of R_old, because the write that added R_old
+    may have clipped, so such a value is taken whole.
+    """
+    held = (np.abs(a) == APP_LIMIT) & (np.sign(r_old) == np.sign(a))
+    return np.where(held, a, a - r_old)
+
+
 def lane_update(a, r_old):
     """Offset min-sum over one layer, with a and r_old as w x 64 arrays in lane order."""
-    q = a - r_old
+    q = extrinsic(a, r_old)
     m = np.minimum(np.abs(q), MINIMUM_LIMIT)
     q_sign = decision(q)
 
@@ -159,6 +169,7 @@ class LayerPass:
     lane_input: np.ndarray
     written: np.ndarray
     clean: bool
+    updated: bool
 
 
 def read_layer(codeword, geometry):
@@ -166,7 +177,13 @@ def read_layer(codeword, geometry):
 
 
 def process_layer(codeword, layer, iteration, raw, lane_input):
-    """Update one layer from column-order raw reads and lane inputs, and write it back."""
+    """Update one layer from column-order raw reads and lane inputs, and write it back.
+
+    A converged codeword is left as it is: nothing is written and its count stays.
+    """
+    if codeword.converged:
+        return LayerPass(raw, raw, raw, True, False)
+
     geometry = LAYER_MAPS[layer]
     a = to_lanes(lane_input, geometry)
     if iteration == 0:
@@ -181,7 +198,7 @@ def process_layer(codeword, layer, iteration, raw, lane_input):
 
     clean = layer_clean(raw, lane_input, written, a)
     codeword.clean_count = min(codeword.clean_count + 1, CLEAN_TARGET) if clean else 0
-    return LayerPass(raw, lane_input, written, clean)
+    return LayerPass(raw, lane_input, written, clean, True)
 
 
 def layer_clean(raw, lane_input, written, lane_values):
@@ -233,7 +250,11 @@ def adjust(raw, old, new, levels, hints, vic_llr):
     base = 4 * levels + hints
     delta = vic_llr[base + 2 * new] - vic_llr[base + 2 * old]
     flipped = old != new
-    return np.where(flipped, sat(raw + delta), raw), int(flipped.sum())
+    # A saturated value is not moved back by a change of the opposite sign, for the
+    # same reason as in extrinsic()
+    held = (np.abs(raw) == APP_LIMIT) & (np.sign(delta) == -np.sign(raw))
+    adjusted = np.where(held, raw, sat(raw + delta))
+    return np.where(flipped, adjusted, raw), int(flipped.sum())
 
 
 # Decode
@@ -278,8 +299,8 @@ def victim_layer(state, layer, iteration, aggressor_pass):
     levels = state.vic_levels[geometry.columns]
     hints = state.hints[geometry.columns]
     lane_input, flips = adjust(raw, old, new, levels, hints, state.vic_llr)
-    process_layer(state.victim, layer, iteration, raw, lane_input)
-    return flips
+    victim_pass = process_layer(state.victim, layer, iteration, raw, lane_input)
+    return flips if victim_pass.updated else 0
 
 
 def decode(job, copy):

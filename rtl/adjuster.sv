@@ -2,7 +2,9 @@
 // order. For every bit whose aggressor decision changed in this layer, stage 1 registers
 // the table difference D = VIC_LLR[4 * level + 2 + h] - VIC_LLR[4 * level + h], to be
 // added where the decision went to 1 and subtracted where it went to 0. Stage 2 adds it
-// to the raw read value and saturates. The eight differences are formed at start from
+// to the raw read value and saturates, leaving a saturated value alone where the change
+// has the opposite sign, since part of what it would take back may have been clipped
+// when it was added. The eight differences are formed at start from
 // the working copy of VIC_LLR, so no table subtraction sits in the pipeline.
 module adjuster
   import sungrebe_pkg::*;
@@ -15,6 +17,7 @@ module adjuster
   // stage 1
   input  logic [ROWS-1:0]            old_decisions,
   input  logic [ROWS-1:0]            new_decisions,
+  input  logic                       new_written,
   input  logic [VINFO_LEVEL_BITS-1:0] levels,
   input  logic [ROWS-1:0]            hints,
 
@@ -29,6 +32,7 @@ module adjuster
   logic [ROWS-1:0][DELTA_BITS-1:0]    delta;
   logic [ROWS-1:0]                    subtract;
   logic [ROWS-1:0][7:0]               addend;
+  logic [ROWS-1:0]                    held;
 
   function automatic logic signed [DELTA_BITS-1:0] table_value(input int entry);
     table_value = DELTA_BITS'(signed'(vic_llr[APP_BITS * entry +: APP_BITS]));
@@ -48,7 +52,7 @@ module adjuster
   // Stage 1, difference of each flipped bit
   always_ff @(posedge read_clk) begin
     for (int j = 0; j < ROWS; j++) begin
-      if (old_decisions[j] != new_decisions[j]) begin
+      if (new_written && old_decisions[j] != new_decisions[j]) begin
         delta[j] <= difference[{levels[2 * j +: 2], hints[j]}];
       end else begin
         delta[j] <= '0;
@@ -61,7 +65,10 @@ module adjuster
   always_comb begin
     for (int j = 0; j < ROWS; j++) begin
       addend[j] = subtract[j] ? ~8'(signed'(delta[j])) : 8'(signed'(delta[j]));
-      adjusted_values[j] = saturate(8'(signed'(raw_values[j])) + addend[j] + 8'(subtract[j]));
+      held[j] = (raw_values[j] == APP_HIGH && (subtract[j] ^ delta[j][DELTA_BITS-1]))
+             || (raw_values[j] == APP_LOW && !(subtract[j] ^ delta[j][DELTA_BITS-1]));
+      adjusted_values[j] = held[j] ? raw_values[j]
+                                   : saturate(8'(signed'(raw_values[j])) + addend[j] + 8'(subtract[j]));
     end
   end
 

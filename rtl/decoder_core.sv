@@ -203,6 +203,7 @@ module decoder_core
   column_word_t                selected_values;
   lane_word_t                  lane_values;
   logic [ROWS-1:0]             written_decisions;
+  logic                        written_update;
 
   adjuster adjust (
     .clk             (clk),
@@ -211,6 +212,7 @@ module decoder_core
     .vic_llr         (vic_llr),
     .old_decisions   (adec_raw),
     .new_decisions   (written_decisions),
+    .new_written     (written_update),
     .levels          (vinfo_raw[VINFO_LEVEL_BITS-1:0]),
     .hints           (vinfo_raw[VINFO_BITS-1:VINFO_LEVEL_BITS]),
     .raw_values      (victim_raw),
@@ -460,6 +462,7 @@ module decoder_core
     write_data[12] <= write_data[11];
     if (write_control.word_13) begin
       written_decisions <= decisions(write_data[12]);
+      written_update <= write_control.update_13;
     end
   end
 

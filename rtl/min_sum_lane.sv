@@ -52,7 +52,7 @@ module min_sum_lane
   output logic [APP_BITS-1:0]                      app_new
 );
 
-  localparam logic [MIN_BITS-1:0] MIN_LIMIT = '1;
+  localparam logic [MIN_BITS-1:0] MIN_LIMIT = MIN_BITS'(MINIMUM_LIMIT);
 
   row_t [CIRCULANT_CYCLES-1:0]              aggressor_row;
   row_t [CIRCULANT_CYCLES-1:0]              victim_row;
@@ -63,6 +63,8 @@ module min_sum_lane
   logic [MIN_BITS-1:0]                      old_magnitude;
   logic                                     old_negative;
   logic [Q_BITS-1:0]                        old_addend;
+  logic [Q_BITS-1:0]                        q_difference;
+  logic                                     q_held;
   logic [Q_BITS-1:0]                        q_registered;
   logic [CIRCULANT_CYCLES-1:0]              row_parity;
   logic [Q_BITS-1:0]                        q_absolute;
@@ -108,9 +110,12 @@ module min_sum_lane
     end
   end
 
-  // Stage 5, Q = a - R_old with the negation in the carry
+  // Stage 5, Q = a - R_old with the negation in the carry. A saturated a whose R_old has
+  // its sign is taken whole, because the write that added R_old may have clipped.
   assign old_addend = old_negative ? Q_BITS'(old_magnitude) : ~Q_BITS'(old_magnitude);
-  assign q_value = {lane_input[APP_BITS-1], lane_input} + old_addend + Q_BITS'(!old_negative);
+  assign q_difference = {lane_input[APP_BITS-1], lane_input} + old_addend + Q_BITS'(!old_negative);
+  assign q_held = (lane_input == APP_HIGH && !old_negative) || (lane_input == APP_LOW && old_negative);
+  assign q_value = q_held ? {lane_input[APP_BITS-1], lane_input} : q_difference;
 
   always_ff @(posedge read_clk) begin
     q_registered <= q_value;

@@ -76,6 +76,8 @@ module sequencer
   logic [15:6]                 write_valid;
   write_token_t [15:6]         write_token;
   logic                        busy;
+  logic                        aggressor_frozen;
+  logic                        victim_frozen;
   logic [TICK_BITS-1:0]        tick;
   logic [FRAME_BITS-1:0]       frame;
   logic [LAYER_BITS-1:0]       layer;
@@ -254,6 +256,7 @@ module sequencer
   assign write_control.fine_shift_9 = write_token[9].shift[2:0];
   assign write_control.coarse_shift_10 = write_token[10].shift[5:3];
   assign write_control.word_13 = write_valid[13] && write_token[13].half == LAST_HALF;
+  assign write_control.update_13 = !(write_token[13].victim ? victim_frozen : aggressor_frozen);
   assign write_control.victim_14 = write_token[14].victim;
   assign write_control.aggressor_check_14 = write_valid[14] && !write_token[14].victim && write_token[14].half == LAST_HALF;
 
@@ -281,10 +284,11 @@ module sequencer
 
   // APP banks, read in cycle 0 of each half and written once a slot in cycle 13 of the last
   assign app_a_read = read_valid[0] && !read_token[0].victim;
-  assign app_a_write = write_control.word_13 && !write_token[13].victim;
+  // A converged codeword is frozen, so its APP words are no longer written
+  assign app_a_write = write_control.word_13 && !write_token[13].victim && !aggressor_frozen;
   assign app_a_address = app_a_write ? write_token[13].column : read_token[0].column;
   assign app_v_read = read_valid[0] && read_token[0].victim;
-  assign app_v_write = write_control.word_13 && write_token[13].victim;
+  assign app_v_write = write_control.word_13 && write_token[13].victim && !victim_frozen;
   assign app_v_address = app_v_write ? write_token[13].column : read_token[0].column;
 
   // Q buffers, each bank written in cycle 5 and read in cycle 6 of the half that holds its rows
@@ -523,13 +527,15 @@ module sequencer
   end
 
   assign layer_clean = !(dirty[finishing_victim] || write_change);
+  assign aggressor_frozen = aggressor_count == CONVERGED;
+  assign victim_frozen = victim_count == CONVERGED;
   assign finishing_count = finishing_victim ? victim_count : aggressor_count;
 
   always_comb begin
-    if (!layer_clean) begin
-      updated_count = '0;
-    end else if (finishing_count == CONVERGED) begin
+    if (finishing_count == CONVERGED) begin
       updated_count = CONVERGED;
+    end else if (!layer_clean) begin
+      updated_count = '0;
     end else begin
       updated_count = finishing_count + 1'b1;
     end
@@ -615,8 +621,9 @@ module sequencer
   assert property (@(posedge clk) disable iff (rst) !prefetch_valid || prefetch_token.column < 8'(base_matrix_pkg::COLUMNS));
 
   // The victim reads exactly the column that the aggressor writes in the slot, with
-  // the write in the slot's first cycle
-  assert property (@(posedge clk) disable iff (rst) !app_v_read || read_token[0].half || (app_a_write && read_token[0].column == write_token[13].column));
+  // the write slot in its first cycle, whether or not a frozen aggressor writes
+  assert property (@(posedge clk) disable iff (rst) !app_v_read || read_token[0].half
+                                                   || (write_control.word_13 && !write_token[13].victim && read_token[0].column == write_token[13].column));
   assert property (@(posedge clk) disable iff (rst) !app_v_read || !read_token[0].half || (write_valid[14] && !write_token[14].victim && read_token[0].column == write_token[14].column));
 
   // A layer's flags never arrive as its count is taken

@@ -10,6 +10,7 @@ package sungrebe_pkg;
   localparam int APP_BITS = 6;
   localparam int Q_BITS = 7;
   localparam int MIN_BITS = 4;
+  localparam int MINIMUM_LIMIT = 12;
   localparam int DELTA_BITS = 7;
   localparam int COLUMN_WORD_BITS = ROWS * APP_BITS;
   localparam int BANK_BITS = 128;
@@ -103,6 +104,7 @@ package sungrebe_pkg;
     logic [2:0]               fine_shift_9;
     logic [2:0]               coarse_shift_10;
     logic                     word_13;
+    logic                     update_13;
     logic                     victim_14;
     logic                     aggressor_check_14;
   } write_control_t;
@@ -151,6 +153,8 @@ package sungrebe_pkg;
   // sat() of an 8-bit sum to an APP value
   localparam logic signed [7:0] SUM_HIGH = 8'sd31;
   localparam logic signed [7:0] SUM_LOW = -8'sd31;
+  localparam logic [APP_BITS-1:0] APP_HIGH = SUM_HIGH[APP_BITS-1:0];
+  localparam logic [APP_BITS-1:0] APP_LOW = SUM_LOW[APP_BITS-1:0];
 
   function automatic logic [APP_BITS-1:0] saturate(input logic signed [7:0] sum);
     if (sum > SUM_HIGH) begin

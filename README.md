@@ -100,11 +100,12 @@ Open:
   fourteen threads, so none run side by side on this machine, and one
   revision's route, ECO and sign-off take about four hours.
 - Release 1.0 is not made: it needs that clean run.
-- A weakness found while building the parity run: a codeword that converges
-  but keeps one unsatisfied check row can fall apart in the next iterations
-  (one wrong bit at frame 20, about 8,300 by frame 37 in the model with steep
-  tables), which the clamp of the minima at 15 does not prevent. The parity
-  run uses an iteration limit of 1 for that reason.
+- A weakness of the arithmetic: the six-bit APP cannot hold a strong channel
+  value and three messages, so a codeword that is right but has not yet
+  converged can still be lost in later iterations. The rules of the
+  specification (Arithmetic) make this rare, and `model/collapse_study.py`
+  found no such loss in 150 jobs of each of its two kinds, but no proof
+  covers every table. A converged codeword is frozen and cannot be lost.
 
 ## Targets and results
 
