@@ -177,7 +177,7 @@ two resets. A reset is synchronized inside the block, and the logic behind
 it is reset synchronously, so the clock of a domain must run while its reset
 is low. A low pulse that clears the synchronizer gives a full reset, because
 the synchronizer then holds the domain in reset for at least two cycles after
-the pin rises. ``interface.rst`` gives the edge at which each domain stops
+the pin rises. ``interface.rst`` gives the edges at which each domain stops
 and starts again.
 
 At power-up both resets are held low while both clocks run, and they can be
@@ -192,9 +192,9 @@ Core reset
 registers (``LIMIT`` and both tables return to their reset values) and the
 core side of the ring crossing. It leaves the ring node and the write-data
 pass-through alone. A ring access that meets it is made once the core is out
-of reset, so the ring master does not need to know about it, but the master
-must program ``LIMIT`` and the tables again before the next job if they
-differ from their reset values.
+of reset. The block keeps no record of a core reset, so the chip must tell
+the ring master of each one, and the master programs ``LIMIT`` and the tables
+again before the next job.
 
 Ring reset
 ~~~~~~~~~~
@@ -202,7 +202,9 @@ Ring reset
 ``ring_rst_n`` resets the ring node and the ring side of the crossing. The
 decoder, its registers, a job in progress and the pass-through are
 untouched. Words in flight in the node are lost, and the master starts again
-as described under Register ring.
+as described under Register ring. ``ring_rst_n`` must reset the master and
+every node of the ring together, because a node reset alone can take the data
+word of a frame in flight as a header.
 
 Register ring
 -------------
@@ -227,10 +229,13 @@ The ring master must follow these rules:
   request's data word at the target, plus one cycle for every node that the
   request and the response pass. A request that is not answered by then can
   be sent again, since writing or reading a register again has no side
-  effect.
-- After a ring reset, start again with a header, and write again any write
-  that the reset may have caught. ``interface.rst`` gives the edges at which
-  the node ignores words after the reset.
+  effect. Until its response arrives, send only the same request again,
+  because a response names no node and a core reset can delay it past the
+  bound.
+- After a ring reset, start again with a header at the fifth ``ring_clk``
+  edge after ``ring_rst_n`` rises or later, and write again any write that
+  the reset may have caught. ``interface.rst`` gives the edges at which the
+  node ignores words after the reset.
 
 After a core reset the core side of the crossing waits for the time given in
 ``interface.rst`` before it serves an access. A request that arrives in that

@@ -90,8 +90,9 @@ The loader realigns on ``sr_tlast``.
 
 A job with a framing error is not decoded. Its output packet is the status
 beat alone, with ``framing_error`` set, ``dec_tlast`` at 1 and every other
-field 0. It is sent once the beat with ``sr_tlast`` at 1 has been taken,
-so after the discard where there is one.
+field 0. The status beat can move at the third rising edge after the one that
+takes the beat with ``sr_tlast`` at 1, so after the discard where there is
+one.
 
 Decoded stream
 --------------
@@ -125,6 +126,13 @@ bits       field                meaning
 The iteration count and the converged flags follow the rules under Early
 stop and iteration limit in the Sungrebe-LDPC specification.
 
+With ``dec_tready`` at 1, the first beat of a job that runs to its limit ``N``
+can move at the (1,984 ``N`` + 84)-th rising edge after the one that takes its
+last input beat. For a job that stops at frame ``f`` it is the
+(124 ``f`` + 2 ``w`` + 84)-th, where ``w`` is the weight of layer ``f`` mod 16.
+Data beats then leave every four cycles, and the status beat 253 cycles after
+the first beat.
+
 Register ring
 -------------
 
@@ -150,7 +158,8 @@ with ``hops`` less one. One with ``hops`` at 0 takes the frame and forwards
 nothing of it. It then makes the access and sends a response frame: the
 header with bit 15 at 1, ``write`` and ``address`` copied and ``hops`` at 0,
 then the data word, which is the register's value (after the write, for a
-write). Responses are forwarded unchanged by every node.
+write). The data word follows its header in the next cycle. Responses are
+forwarded unchanged by every node.
 
 A write takes its data from bits [7:0] of the request's data word and
 ignores the other bits. A read ignores its data word, which must still be
@@ -161,20 +170,23 @@ A word is forwarded one ``ring_clk`` cycle after it arrives. A response is
 started only in a cycle where no word arrives, and never between a forwarded
 header and its data word. A word that arrives while the response is going
 out is held one cycle longer, so words are never lost or reordered. Words
-arriving later keep the extra cycle until the input next has an idle cycle.
+arriving later keep the extra cycle until a cycle in which no arriving word is
+forwarded (an idle input, or a word that the node takes).
 
 The master keeps at most one request outstanding. A request that reaches a
 node whose previous access has not yet been answered is taken and dropped
-without a response.
+without a response. An access is answered once its response data word has
+been sent.
 
-The response header leaves within 12 ``ring_clk`` cycles of the request's
-data word, provided that ``core_clk`` runs and the core side of the crossing
-is serving requests. The bound grows by one cycle for every cycle in which a
-word arrives at the node or a frame that the node is forwarding still lacks
-its data word, because the response cannot start then. After a core reset
-the core side waits first (see Resets), and a request that arrives during
-that wait is answered once the wait is over, so the bound does not apply to
-it.
+The response header leaves within 12 ``ring_clk`` cycles, counted from the
+``ring_clk`` edge that samples the request's data word to the edge that
+launches the header, provided that ``core_clk`` runs and the core side of the
+crossing is serving requests. The bound grows by one cycle for every cycle in
+which a word arrives at the node or a frame that the node is forwarding still
+lacks its data word, because the response cannot start then. After a core
+reset the core side waits first (see Resets), and a request that arrives
+during that wait is answered once the wait is over, so the bound does not
+apply to it.
 
 Registers
 ~~~~~~~~~
@@ -194,7 +206,8 @@ address        name   rw    reset         content
 =============  =====  ====  ============  ===========================================
 
 Bits above a field read 0 (a table entry reads as its 6 bits, not sign
-extended). A table write of -32 stores -31. Reset values of ``AGG_LLR`` for
+extended). A table write takes bits [5:0] as a signed value and ignores bits
+[7:6], so 0x20 and 0xE0 both store -31. Reset values of ``AGG_LLR`` for
 levels 0 to 3 are +12, +4, -4, -12, and every ``VIC_LLR`` entry of a level
 resets to the same value as ``AGG_LLR`` of that level.
 
@@ -224,15 +237,15 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``core_rst_n`` at 0 asynchronously clears the core reset synchronizer. The
-plain flop behind it takes the reset at the next rising ``core_clk`` edge, so
-from that edge on ``sr_tready`` and ``dec_tvalid`` are 0. A beat taken at the
-edge on which ``core_rst_n`` is first seen low still moves at the port and is
+plain flop behind it takes the reset at the first or the second rising
+``core_clk`` edge after the pin falls, so from that edge on ``sr_tready`` and
+``dec_tvalid`` are 0. A beat taken at that edge still moves at the port and is
 discarded. The registers return to their reset values and the job in
 progress is cleared. The working copies keep their contents, which no later
 job sees, since every job takes new copies at its first beat.
 
-After ``core_rst_n`` rises, ``sr_tready`` rises just after the third rising
-``core_clk`` edge, so the first beat can move at the fourth. That beat is
+After ``core_rst_n`` rises, ``sr_tready`` rises just after the third or the
+fourth rising ``core_clk`` edge, and the first beat that moves after that is
 beat 0 of a new job. ``dec_tvalid`` stays 0 until the first packet of a job
 loaded after the reset is ready, whether that job is decoded or misframed.
 
@@ -244,7 +257,8 @@ already reached the ring side returns the value read before the reset. Any
 other caught read returns the register's value after the reset. The held read
 data is never cleared by a reset, so a caught read always returns one of these
 two values. After a core reset ends, the core side of the crossing waits 31
-``core_clk`` cycles before it serves a request, so that a ring side that saw
+``core_clk`` cycles, counted from the edge after which ``sr_tready`` rises
+again, before it serves a request, so that a ring side that saw
 the acknowledge just before the reset has finished taking the held data before
 the core could load it again.
 
@@ -252,13 +266,15 @@ Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 ``ring_rst_n`` at 0 clears the node and the ring side of the crossing at the
-next rising ``ring_clk`` edge. ``ring_out_valid`` is 0 from then on, and
-words in flight in the node are lost.
+first or the second rising ``ring_clk`` edge after the pin falls.
+``ring_out_valid`` is 0 from then on, and words in flight in the node are
+lost.
 
 After ``ring_rst_n`` rises, words sampled at the first three rising
-``ring_clk`` edges are ignored, and a word sampled at the fourth or later is
-taken. A write that a ring reset catches in the handshake takes effect or not,
-and is not answered. The core and its registers are untouched.
+``ring_clk`` edges are ignored, a word sampled at the fourth may be ignored,
+and a word sampled at the fifth or later is taken. A write that a ring reset
+catches in the handshake takes effect or not, and is not answered. The core
+and its registers are untouched.
 
 Write-data pass-through
 -----------------------

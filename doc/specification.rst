@@ -307,6 +307,11 @@ core_clk    core_clk    937 ps (func), 10 ns (shift)   8 ps hold, 30 ps setup
 ring_clk    ring_clk    10 ns (func and shift)         250 ps
 ==========  ==========  =============================  ================
 
+``core_clk`` may run at any longer period. It may also stop between any two
+edges outside a core reset, and the block goes on where it stopped.
+``ring_clk`` must not be slower than 10 ns, because the 31 ``core_clk``
+cycles of the wait after a core reset must last two ``ring_clk`` cycles.
+
 The clocks are asynchronous in func mode. In shift mode both run from the
 tester at the shift period in phase, ``scan_en`` is held at 1 and both resets
 are held inactive, so no register is cleared and no flop captures its
