@@ -92,7 +92,7 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sum
 $(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/floorplan.done FORCE
 	$(call flow_digest,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/stages/place.mk \
 		flow/global_place_post.tcl flow/port_buffers.tcl flow/scan_stitch.tcl \
-		flow/place_repair.tcl)
+		flow/place_fanout.tcl flow/place_repair.tcl)
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum
 	$(ORFS) do-place
