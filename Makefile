@@ -17,6 +17,7 @@ SIGNOFF_CONFIG := signoff/sungrebe.toml
 include flow/check_layout.mk
 include tests/four_state/four_state.mk
 include tests/scan/scan.mk
+include tests/floorplan/floorplan.mk
 include flow/views.mk
 
 cases:
@@ -32,7 +33,8 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
 # CI: function checks, the flow through placement for A0, the early sign-off
-# checks on the placed database and the floorplan check
+# checks on the placed database and the floorplan check, which also runs on
+# broken copies of that database (tests/floorplan/floorplan.mk)
 PLACED_A0 := build/flow/a0/results/asap7/sungrebe/base/3_place.odb
 
 ci: check-function four-state place check-early check-floorplan
@@ -45,6 +47,7 @@ check-early: place
 
 check-floorplan: place
 	ODB=$(PLACED_A0) REV=a0 MAX_ROUTING_LAYER=M7 openroad -exit -no_init flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-floorplan-broken FLOORPLAN_SOURCE=$(PLACED_A0)
 
 .PHONY: check-function check-early check-floorplan
 

@@ -217,7 +217,9 @@ ASAP7 cells, and M7 doubles that pitch. M8 and M9 carry the block's whole
 current from the feed points. At twice their pitch (21.6 um) an earlier
 placement showed up to 4.4% of drop with feed points every 43.2 um. The
 fakeram supply pins are M4 bars across the macro, reached by V4 from every M5
-strap that crosses them.
+strap that crosses them. The floorplan check fails on any instance (macros,
+taps and fill included) with a power pin that is not on the special net
+``VDD`` or a ground pin that is not on ``VSS``.
 
 pdngen places V6 and above at the LEF's cut spacing, which the kit's rule
 deck rejects, so V6 and V7 have a cut pitch of 0.078 um and V8 of 0.114 um.

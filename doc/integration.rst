@@ -293,7 +293,12 @@ into chains 0 to 8 of 820 flops (not inverted) and chains 9 to 15 of 819
 (inverted). The stitch writes each chain's length and its lockup latches to
 its report (``3_scan_chains.rpt``), so the test program takes the lengths
 from the report of the delivered database. The scan shift simulation checks
-the length and polarity of every chain on a placed or routed database.
+the length and polarity of every chain on a placed or routed database. The
+floorplan check (``make check-floorplan``, run in CI on the placed A0) traces
+the chains through the placed database, from every ``SI`` pin back through
+buffers, inverters and lockup latches, and fails unless the 16 chains run
+from ``scan_in[i]`` to ``scan_out[i]``, every ``SI`` pin has a driver, every
+scan flop is on one chain and the lengths differ by one flop at most.
 
 In shift mode ``scan_en`` is timed from ``core_clk`` like the other scan
 ports, with the clock gates' test enables as its endpoints. The shift SDC

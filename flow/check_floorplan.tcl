@@ -461,8 +461,246 @@ if {$flops == 0} {
   fail "no flops found"
 }
 
+# At most ten failures of one kind are listed, then their count.
+proc fail_each {messages} {
+  foreach message [lrange $messages 0 9] {
+    fail $message
+  }
+  if {[llength $messages] > 10} {
+    fail "[expr {[llength $messages] - 10}] more like the above"
+  }
+}
+
+# Scan chains
+# The chains are traced back from every SI pin through buffers and inverters
+# to the cell or port that drives it. A DLL latch on that path is a lockup
+# latch and is traced back in turn from its D pin.
+set chain_count 16
+proc scan_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return {none {}}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list undriven [$net getName]]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+      return [list pin $driver]
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {deep {}}
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+
+set scan_ports [dict create in {} out {}]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} {
+    dict lappend scan_ports $direction $index
+  }
+}
+foreach direction {in out} {
+  set indices [dict get $scan_ports $direction]
+  if {[llength $indices] != $chain_count} {
+    fail "[llength $indices] scan_$direction ports, expected $chain_count"
+  }
+  for {set index 0} {$index < $chain_count} {incr index} {
+    if {$index ni $indices} {
+      fail "no port scan_$direction\[$index\]"
+    }
+  }
+}
+
+# Each chain element (scan flop, lockup latch or scan_in port) maps to the
+# elements whose scan input it drives.
+set successors [dict create]
+set lockups [dict create]
+set open_pins {}
+set stray_drivers {}
+set pending {}
+foreach inst $scan_flops {
+  lappend pending $inst SI
+}
+while {[llength $pending]} {
+  set pending [lassign $pending inst pin]
+  set iterm [$inst findITerm $pin]
+  set name "$pin of [expr {$pin eq "SI" ? "scan flop" : "lockup latch"}] [$inst getName]"
+  lassign [scan_source [$iterm getNet]] kind source
+  switch $kind {
+    none {
+      lappend open_pins "$name is on no net"
+      continue
+    }
+    undriven {
+      lappend open_pins "$name is on net $source, which has no driver"
+      continue
+    }
+    deep {
+      lappend stray_drivers "$name is behind more than 32 buffers and inverters"
+      continue
+    }
+    port {
+      if {![regexp {^scan_in\[\d+\]$} $source]} {
+        lappend stray_drivers "$name is driven by port $source"
+        continue
+      }
+      set element "port $source"
+    }
+    pin {
+      set driver [$source getInst]
+      set master [[$driver getMaster] getName]
+      set output [[$source getMTerm] getName]
+      if {[string match SDF* $master] && $output in {Q QN}} {
+        set element $driver
+      } elseif {[string match DLL* $master] && $output eq "Q"} {
+        set element $driver
+        if {![dict exists $lockups $driver]} {
+          dict set lockups $driver 1
+          lappend pending $driver D
+        }
+      } else {
+        lappend stray_drivers "$name is driven by [$driver getName]/$output ($master)"
+        continue
+      }
+    }
+  }
+  dict lappend successors $element $inst
+}
+fail_each $open_pins
+fail_each $stray_drivers
+
+# Walk each chain from its scan_in port, then trace its scan_out port back to
+# the last element reached.
+proc element_name {element} {
+  if {[string match "port *" $element]} {
+    return [lindex $element 1]
+  }
+  return [$element getName]
+}
+
+set chain_of [dict create]
+set lengths {}
+set chain_errors {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set element "port scan_in\[$index\]"
+  set length 0
+  while {[dict exists $successors $element]} {
+    set sinks [dict get $successors $element]
+    if {[llength $sinks] > 1} {
+      lappend chain_errors "chain $index forks at [element_name $element] into [llength $sinks] scan inputs"
+    }
+    set element [lindex $sinks 0]
+    if {[dict exists $chain_of $element]} {
+      lappend chain_errors "chain $index runs into [$element getName], already on chain [dict get $chain_of $element]"
+      break
+    }
+    dict set chain_of $element $index
+    if {![dict exists $lockups $element]} {
+      incr length
+    }
+  }
+  lappend lengths $length
+  if {$length == 0} {
+    lappend chain_errors "chain $index from scan_in\[$index\] holds no scan flop"
+    continue
+  }
+  set port [$block findBTerm "scan_out\[$index\]"]
+  if {$port eq "NULL"} {
+    continue
+  }
+  lassign [scan_source [$port getNet]] kind source
+  if {$kind ne "pin" || [$source getInst] ne $element} {
+    lappend chain_errors "scan_out\[$index\] is not reached from chain $index, which ends at [$element getName]"
+  }
+}
+fail_each $chain_errors
+
+set off_chain {}
+foreach inst $scan_flops {
+  if {![dict exists $chain_of $inst]} {
+    lappend off_chain [$inst getName]
+  }
+}
+if {[llength $off_chain]} {
+  fail "[llength $off_chain] scan flops are on no chain, such as [join [lrange $off_chain 0 2] {, }]"
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+  fail "scan chains hold $shortest to $longest flops, more than one flop apart"
+}
+
+# Supply pins
+# Every POWER pin of every instance, macros, taps and fillers included, must
+# be on the special net VDD and every GROUND pin on VSS.
+set supply_nets [dict create]
+foreach {type name} {POWER VDD GROUND VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {![$net isSpecial] || [$net getSigType] ne $type} {
+    fail "net $name is not a special $type net"
+  }
+  dict set supply_nets $type $net
+}
+set supply_pins [dict create]
+set unpowered {}
+set supply_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $supply_pins $master]} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        lappend pins [$mterm getName] [$mterm getSigType]
+      }
+    }
+    dict set supply_pins $master $pins
+  }
+  foreach {pin type} [dict get $supply_pins $master] {
+    incr supply_count
+    set net [[$inst findITerm $pin] getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL"} {
+      lappend unpowered "supply pin [$inst getName]/$pin is on no net"
+    } elseif {![dict exists $supply_nets $type] || $net ne [dict get $supply_nets $type]} {
+      lappend unpowered "supply pin [$inst getName]/$pin is on net [$net getName], expected $expected"
+    }
+  }
+}
+fail_each $unpowered
+if {$supply_count == 0} {
+  fail "no instance has a supply pin"
+}
+
 if {$failures > 0} {
   puts "floorplan check: $failures failures"
   exit 1
 }
-puts "floorplan check: passed ($revision, $island_cells cells on clock islands, $flops flops, [format %.2f $utilization]% utilization, aspect [format %.3f $aspect])"
+puts "floorplan check: passed ($revision, $island_cells cells on clock islands, $flops flops,\
+ $chain_count scan chains of $shortest to $longest flops, [dict size $lockups] lockup latches,\
+ $supply_count supply pins on VDD and VSS, [format %.2f $utilization]% utilization, aspect [format %.3f $aspect])"
