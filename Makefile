@@ -2,7 +2,8 @@
 #   make cases        regenerate the test vectors from the reference model
 #   make bench        sign-off's lock, design and bench checks on the RTL
 #   make ci           what CI runs on every landing
-#   make four-state   the four-state reset check in Icarus
+#   make four-state   the four-state reset check of the RTL in Icarus (four-state-netlist runs it
+#                     on the netlist of a database)
 #   make picture      redraws the layout pictures of a routed revision (REV=a0|b0)
 #   make signoff      rebuilds A0 and B0 to GDS, runs the sign-off command and the own checks on each,
 #                     and builds the hand-off views and the pin comparison
@@ -78,7 +79,7 @@ congestion-picture:
 REVISIONS := a0 b0
 BUILD_STAGES := floorplan place cts groute detours
 ROUTE_STAGES := route eco eco-vt final
-REVISION_CHECKS := signoff-run check-floorplan-rev check-layout scan-shift four-state
+REVISION_CHECKS := signoff-run check-floorplan-rev check-layout scan-shift four-state-netlist
 # The flow variant whose routed database is judged
 VARIANT ?= base
 FINAL_DB = build/flow/$(REV)/results/asap7/sungrebe/$(VARIANT)/6_final.odb

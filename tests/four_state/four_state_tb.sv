@@ -153,7 +153,20 @@ module four_state_tb;
   int  first_unknown_edge [OUTPUTS];
   int  first_judged_edge [OUTPUTS];
 
+  // In a stitched netlist scan_out is the last flop of each chain, and most
+  // of those have no reset, so there it is judged only for z.
+  bit netlist_run = 1'b0;
+  int scan_out_x_samples = 0;
+
+  function automatic bit floating(input logic [15:0] value);
+    foreach (value[bit_index])
+      if (value[bit_index] === 1'bz)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   initial begin
+    netlist_run = $test$plusargs("netlist");
     for (int index = 0; index < OUTPUTS; index++) begin
       samples[index] = 0;
       unknowns[index] = 0;
@@ -180,8 +193,13 @@ module four_state_tb;
       judge(DEC_TVALID, !$isunknown(dec_tvalid), core_edges - core_release_edges);
       judge(DEC_TLAST, !$isunknown(dec_tlast), core_edges - core_release_edges);
     end
-    if (core_edges >= SCAN_JUDGED_EDGES)
+    if (core_edges >= SCAN_JUDGED_EDGES && !netlist_run)
       judge(SCAN_OUT, scan_out === '0, core_edges);
+    if (core_edges >= SCAN_JUDGED_EDGES && netlist_run) begin
+      judge(SCAN_OUT, !floating(scan_out), core_edges);
+      if ($isunknown(scan_out))
+        scan_out_x_samples++;
+    end
     if (core_edges >= PASS_JUDGED_EDGES)
       judge(WD_OUT_VALID, !$isunknown(wd_out_valid), core_edges);
   end
@@ -375,7 +393,14 @@ module four_state_tb;
     report_known(DEC_TVALID, "dec_tvalid", "core_rst_n release");
     report_known(DEC_TLAST, "dec_tlast", "core_rst_n release");
     report_known(RING_OUT_VALID, "ring_out_valid", "ring_rst_n release");
-    report_known(SCAN_OUT, "scan_out (at 0)", "clock start");
+    if (!netlist_run)
+      report_known(SCAN_OUT, "scan_out (at 0)", "clock start");
+    else if (samples[SCAN_OUT] == 0)
+      result(1'b0, "scan_out never judged (from clock start)");
+    else if (unknowns[SCAN_OUT] == 0)
+      result(1'b1, $sformatf("scan_out never z from clock start, edges %0d to %0d, x on %0d samples", first_judged_edge[SCAN_OUT], first_judged_edge[SCAN_OUT] + samples[SCAN_OUT] - 1, scan_out_x_samples));
+    else
+      result(1'b0, $sformatf("scan_out z at %0d ps (edge %0d counted from clock start), %0d of %0d samples", first_unknown_time[SCAN_OUT], first_unknown_edge[SCAN_OUT], unknowns[SCAN_OUT], samples[SCAN_OUT]));
     report_known(WD_OUT_VALID, "wd_out_valid", "clock start, no reset");
     if (!vectors_ok)
       result(1'b0, $sformatf("tables over the ring: %s", vectors_note));
