@@ -8,7 +8,7 @@ SCAN_BREAK ?= swap
 .PHONY: scan-shift scan-shift-broken
 
 scan-shift:
-	ODB=$(SCAN_ODB) SCAN_BUILD=build/scan/shift bash tests/scan/run.sh
+	ODB=$(SCAN_ODB) SCAN_BUILD=build/scan/shift_$(REV) bash tests/scan/run.sh
 
 # Passes only when the run fails on a chain, not on a missing file or a tool error
 scan-shift-broken:
