@@ -72,8 +72,8 @@
       "+test=ring_reset",
       "+test=framing",
       "+test=tables",
-      "+test=passthrough",
-      "+test=parity"
+      "+test=parity",
+      "+test=collapse"
     ]
   },
   "spec": "doc/specification.rst",

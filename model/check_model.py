@@ -6,6 +6,7 @@ from pathlib import Path
 import numpy as np
 
 import base_matrix
+import gen_cases
 import sungrebe_model as model
 from channel import DEFAULT_AGG_LLR, DEFAULT_VIC_LLR, make_pair
 
@@ -208,7 +209,8 @@ def check_streams():
 # Vector files
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-SETS = ("workload", "mixed", "limit", "flips", "framing", "tables", "parity")
+SETS = ("workload", "mixed", "limit", "flips", "framing", "tables", "parity", "collapse")
+DATA_BEATS = 2 * gen_cases.DATA_BEATS
 
 
 def hex_values(path):
@@ -240,6 +242,35 @@ def check_cases():
         expect(f"{name}: cfg agrees with the beat files", len(config) == 1 + 24 * jobs and counts and statuses)
         expect(f"{name}: model replay matches the expected beats", expected == outputs)
 
+        sent_path = CASES / f"{name}_sent.hex"
+        if sent_path.exists():
+            sent = as_beats(hex_values(sent_path))
+            starts = np.cumsum([0] + [f[1] for f in fields])
+            agrees = len(sent) == DATA_BEATS * jobs
+            for j in range(jobs if agrees else 0):
+                for n, (marked, data) in enumerate(sent[DATA_BEATS * j:DATA_BEATS * (j + 1)]):
+                    agrees &= not marked or (fields[j][1] == model.OUTPUT_BEATS and expected[starts[j] + n][1] == data)
+            expect(f"{name}: data sent agree with the expected beats", agrees)
+
+
+def check_sent_rule():
+    pair = make_pair(7, 0.0, 0.0)
+    result = model.decode(pair.job, model.take_working_copy(registers()))
+    entry = gen_cases.Entry("clean", [], registers(), pair, ("victim", "aggressor"))
+    parity_bit = base_matrix.DATA_COLUMNS * base_matrix.CIRCULANT + 5
+    result.victim_bits[parity_bit] ^= 1
+    try:
+        gen_cases.check_sent("check", entry, result)
+        expect("a wrong parity bit leaves the data as sent", True)
+    except SystemExit as stop:
+        expect("a wrong parity bit leaves the data as sent", False, str(stop))
+    result.victim_bits[17] ^= 1
+    try:
+        gen_cases.check_sent("check", entry, result)
+        expect("a wrong victim data bit stops gen_cases", False)
+    except SystemExit as stop:
+        expect("a wrong victim data bit stops gen_cases", "victim data" in str(stop), str(stop))
+
 
 def main():
     check_base_matrix()
@@ -249,6 +280,7 @@ def main():
     check_registers()
     check_decode()
     check_streams()
+    check_sent_rule()
     check_cases()
     if failures:
         print(f"check_model: {len(failures)} check(s) failed")

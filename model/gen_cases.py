@@ -7,8 +7,17 @@ from pathlib import Path
 import numpy as np
 
 import base_matrix
-from base_matrix import CIRCULANT, COLUMNS, LAYERS
-from channel import DEFAULT_AGG_LLR, DEFAULT_VIC_LLR, Pair, llr_tables, make_pair
+from base_matrix import CIRCULANT, COLUMNS, DATA_COLUMNS, LAYERS
+from channel import (
+    DEFAULT_AGG_LLR,
+    DEFAULT_VIC_LLR,
+    STEEP_LEVEL_LLR,
+    Pair,
+    llr_tables,
+    make_pair,
+    steep_pair,
+    unreadable_aggressor_pair,
+)
 from sungrebe_model import (
     BEAT_BITS,
     CLEAN_TARGET,
@@ -16,6 +25,7 @@ from sungrebe_model import (
     MATRIX,
     OUTPUT_BEATS,
     RESET_AGG_LLR,
+    LayerPass,
     Registers,
     Result,
     adjust,
@@ -24,11 +34,15 @@ from sungrebe_model import (
     decision,
     decode,
     job_beats,
+    lane_update,
     load,
+    output_beats,
     process_layer,
     read_layer,
+    rebuild_r,
     run_stream,
     take_working_copy,
+    to_columns,
     to_lanes,
 )
 
@@ -60,6 +74,13 @@ STEEP_TABLES = Registers(1, *llr_tables(scale=2.6))
 STUCK_COLUMN = COLUMNS - 1
 STUCK_LAYER = LAYERS - 1
 
+DATA_BITS = DATA_COLUMNS * CIRCULANT
+DATA_BEATS = DATA_COLUMNS // 4
+STEEP_LEVEL_TABLES = Registers(16, STEEP_LEVEL_LLR, tuple(v for v in STEEP_LEVEL_LLR for _ in range(4)))
+
+# Frames by which an early aggressor converges ahead of its victim
+FROZEN_LEAD = 4 * LAYERS
+
 
 @dataclass
 class Entry:
@@ -67,6 +88,8 @@ class Entry:
     beats: list
     registers: Registers
     pair: Pair = None
+    # Codewords whose data must leave as sent, "victim" and "aggressor"
+    known: tuple = ()
 
 
 def with_limit(registers, limit):
@@ -92,15 +115,20 @@ def converges_neither(pair, result):
     return result.limit_reached and not result.victim_converged and not result.aggressor_converged
 
 
-def search(seed, noise, registers, accept):
-    """First pair from seed on that the model decodes as accept wants."""
+def first_pair(seed, make, registers, accept):
+    """First pair make(seed), make(seed + 1), ... that the model decodes as accept wants."""
     copy = take_working_copy(registers)
     for trial in range(seed, seed + SEARCH_TRIES):
-        pair = make_pair(trial, *noise)
+        pair = make(trial)
         result = decode(pair.job, copy)
         if accept(pair, result):
             return pair, result
     raise SystemExit(f"gen_cases: no job from seed {seed} meets {accept.__name__}")
+
+
+def search(seed, noise, registers, accept):
+    """First pair from seed on that the model decodes as accept wants."""
+    return first_pair(seed, lambda trial: make_pair(trial, *noise), registers, accept)
 
 
 def good(name, seed, noise, registers, accept=converges):
@@ -185,6 +213,117 @@ def misread_job(name, seed, registers, victim, row):
         if other and result.status != status_without_row(pair.job, copy, row):
             return Entry(name, job_beats(pair.job), registers, pair)
     raise SystemExit(f"gen_cases: no job from seed {seed} hides row {row}")
+
+
+# Corrected codewords
+
+def data_as_sent(pair, result, codeword):
+    sent = getattr(pair, codeword)[:DATA_BITS]
+    return bool((getattr(result, f"{codeword}_bits")[:DATA_BITS] == sent).all())
+
+
+def both_as_sent(pair, result):
+    return data_as_sent(pair, result, "victim") and data_as_sent(pair, result, "aggressor")
+
+
+def victim_kept(pair, result):
+    return result.victim_converged and data_as_sent(pair, result, "victim")
+
+
+def both_kept(pair, result):
+    return victim_kept(pair, result) and data_as_sent(pair, result, "aggressor")
+
+
+def kept_from_limit_1(pair, result):
+    at_limit_1 = decode(pair.job, take_working_copy(with_limit(STEEP_LEVEL_TABLES, 1)))
+    return both_kept(pair, result) and both_as_sent(pair, at_limit_1)
+
+
+def frozen_lanes(codeword, records, layer):
+    """Layer pass of a frozen codeword as the lanes compute it: the APP stays as it is while
+    the check records move on."""
+    geometry = LAYER_MAPS[layer]
+    raw = read_layer(codeword, geometry)
+    written, records[layer] = lane_update(to_lanes(raw, geometry), rebuild_r(records[layer]))
+    return LayerPass(raw, raw, to_columns(written, geometry), True, False)
+
+
+def replay(job, copy, leak):
+    """Result of a decode and the frame at which each codeword converged. With leak, the lane
+    results of a frozen aggressor reach the neighbor adjust."""
+    state = load(job, copy)
+    records = None
+    converged_at = {}
+    result = Result(iterations=copy.limit, limit_reached=True, stop_frame=LAYERS * copy.limit)
+    for frame in range(LAYERS * copy.limit):
+        layer = frame % LAYERS
+        iteration = frame // LAYERS
+        if leak and state.aggressor.converged:
+            aggressor_pass = frozen_lanes(state.aggressor, records, layer)
+        else:
+            aggressor_pass = aggressor_layer(state, layer, iteration)
+            records = list(state.aggressor.records)
+        if state.aggressor.converged:
+            converged_at.setdefault("aggressor", frame)
+        if state.aggressor.converged and state.victim.converged:
+            result = Result(iterations=-(-frame // LAYERS), stop_frame=frame)
+            break
+        victim_pass(state, layer, iteration, aggressor_pass)
+        if state.victim.converged:
+            converged_at.setdefault("victim", frame)
+    result.victim_converged = state.victim.converged
+    result.aggressor_converged = state.aggressor.converged
+    result.victim_bits = decision(state.victim.app).reshape(-1)
+    result.aggressor_bits = decision(state.aggressor.app).reshape(-1)
+    return result, converged_at
+
+
+def same_output(first, second):
+    return (
+        first.status == second.status
+        and np.array_equal(first.victim_bits, second.victim_bits)
+        and np.array_equal(first.aggressor_bits, second.aggressor_bits)
+    )
+
+
+def checked_replay(name, job, copy):
+    result, converged_at = replay(job, copy, leak=False)
+    if not same_output(result, decode(job, copy)):
+        raise SystemExit(f"gen_cases: the replay of {name} disagrees with the model")
+    return converged_at
+
+
+def frozen_aggressor_job(name, seed, noise, registers):
+    """First pair from seed on whose aggressor converges FROZEN_LEAD frames or more before its
+    victim, both leaving as sent, and whose output would change if the frozen aggressor's lane
+    results reached the neighbor adjust."""
+    copy = take_working_copy(registers)
+
+    def leak_shows(pair, result):
+        if not (both_kept(pair, result) and result.aggressor_converged):
+            return False
+        converged_at = checked_replay(name, pair.job, copy)
+        if converged_at["victim"] - converged_at["aggressor"] < FROZEN_LEAD:
+            return False
+        leaked, _ = replay(pair.job, copy, leak=True)
+        return not same_output(leaked, result)
+
+    pair, _ = search(seed, noise, registers, leak_shows)
+    return Entry(name, job_beats(pair.job), registers, pair, ("victim", "aggressor"))
+
+
+def frozen_victim_job(name, seed, registers, frozen_frames):
+    """First pair from seed on with an unreadable aggressor whose victim leaves as sent after
+    being frozen for more than frozen_frames frames."""
+    copy = take_working_copy(registers)
+
+    def frozen_long(pair, result):
+        if not victim_kept(pair, result):
+            return False
+        return LAYERS * copy.limit - checked_replay(name, pair.job, copy)["victim"] > frozen_frames
+
+    pair, _ = first_pair(seed, unreadable_aggressor_pair, registers, frozen_long)
+    return Entry(name, job_beats(pair.job), registers, pair, ("victim",))
 
 
 # Job sets
@@ -282,6 +421,22 @@ def parity_set():
     ]
 
 
+# The first job runs on the reset registers. The seeds of the unreadable and steep pairs
+# are chosen so that the model of commit a720124, before the saturation rules and the
+# freeze, returns their victims at limit 16 or more with most data bits wrong.
+def collapse_set():
+    reset = Registers()
+    unreadable, _ = first_pair(6, unreadable_aggressor_pair, reset, victim_kept)
+    steep, _ = first_pair(10000, steep_pair, STEEP_LEVEL_TABLES, kept_from_limit_1)
+    return [
+        Entry("unreadable", job_beats(unreadable.job), reset, unreadable, ("victim",)),
+        Entry("steep_1", job_beats(steep.job), with_limit(STEEP_LEVEL_TABLES, 1), steep, ("victim", "aggressor")),
+        Entry("steep_16", job_beats(steep.job), STEEP_LEVEL_TABLES, steep, ("victim", "aggressor")),
+        frozen_aggressor_job("early_aggressor", 51609, (0.4, 0.4), with_limit(ADJUST_TABLES, 12)),
+        frozen_victim_job("frozen_victim", 69, with_limit(reset, 24), 16 * LAYERS),
+    ]
+
+
 SETS = {
     "workload": workload_set,
     "mixed": mixed_set,
@@ -290,6 +445,7 @@ SETS = {
     "framing": framing_set,
     "tables": tables_set,
     "parity": parity_set,
+    "collapse": collapse_set,
 }
 
 
@@ -300,6 +456,12 @@ def check_converged(set_name, entry, result):
         raise SystemExit(f"gen_cases: {set_name}/{entry.name} victim flagged converged with H x != 0")
     if result.aggressor_converged and codeword_syndrome(result.aggressor_bits).any():
         raise SystemExit(f"gen_cases: {set_name}/{entry.name} aggressor flagged converged with H x != 0")
+
+
+def check_sent(set_name, entry, result):
+    for codeword in entry.known:
+        if not data_as_sent(entry.pair, result, codeword):
+            raise SystemExit(f"gen_cases: {set_name}/{entry.name} {codeword} data do not leave as sent")
 
 
 def beat_line(tlast, data):
@@ -318,19 +480,32 @@ def config_lines(entries, results):
     return [f"{v:08x}" for v in lines]
 
 
+def sent_lines(entries):
+    """The data beats of each job as sent, bit 256 set on those that must come out so."""
+    lines = []
+    for entry in entries:
+        beats = [(0, 0)] * (2 * DATA_BEATS)
+        if entry.pair is not None:
+            beats = output_beats(Result(victim_bits=entry.pair.victim, aggressor_bits=entry.pair.aggressor))
+        for n, (_, data) in enumerate(beats[:2 * DATA_BEATS]):
+            codeword = "victim" if n < DATA_BEATS else "aggressor"
+            lines.append(beat_line(1, data) if codeword in entry.known else beat_line(0, 0))
+    return lines
+
+
 def write_lines(path, lines):
     path.write_text(HEADER + "\n".join(lines) + "\n")
 
 
 def summary(set_name, entry, result):
     if result.framing_error:
-        return f"{set_name:<9} {entry.name:<14} framing error, {len(entry.beats)} beats"
+        return f"{set_name:<9} {entry.name:<15} framing error, {len(entry.beats)} beats"
     flags = (
         f"V{int(result.victim_converged)} A{int(result.aggressor_converged)} "
         f"L{int(result.limit_reached)}"
     )
     return (
-        f"{set_name:<9} {entry.name:<14} iterations {result.iterations:>2}  {flags}  "
+        f"{set_name:<9} {entry.name:<15} iterations {result.iterations:>2}  {flags}  "
         f"flips {result.total_flips:>5}  stop frame {result.stop_frame:>3}  limit {entry.registers.limit}"
     )
 
@@ -340,10 +515,13 @@ def write_set(folder, set_name, entries):
     results, output = run_stream(beats, [entry.registers for entry in entries])
     for entry, result in zip(entries, results):
         check_converged(set_name, entry, result)
+        check_sent(set_name, entry, result)
         print(summary(set_name, entry, result))
     write_lines(folder / f"{set_name}_in.hex", [beat_line(*beat) for beat in beats])
     write_lines(folder / f"{set_name}_out.hex", [beat_line(*beat) for beat in output])
     write_lines(folder / f"{set_name}_cfg.hex", config_lines(entries, results))
+    if any(entry.known for entry in entries):
+        write_lines(folder / f"{set_name}_sent.hex", sent_lines(entries))
 
 
 def main():

@@ -34,8 +34,8 @@ tests=(
   "+test=ring_reset"
   "+test=framing"
   "+test=tables"
-  "+test=passthrough"
   "+test=parity"
+  "+test=collapse"
 )
 
 passed=0

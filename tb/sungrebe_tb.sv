@@ -5,6 +5,7 @@ module sungrebe_tb;
 
   localparam int JOB_BEATS = 180;
   localparam int PACKET_BEATS = 65;
+  localparam int DATA_BEATS = 32;
   localparam int LANES = 32;
   localparam int FRAME_CYCLES = 56 * (64 / LANES) + 12;
   localparam int ITERATION_CYCLES = 16 * FRAME_CYCLES;
@@ -16,6 +17,7 @@ module sungrebe_tb;
   localparam int IN_DEPTH = 8192;
   localparam int OUT_DEPTH = 4096;
   localparam int CFG_DEPTH = 1 + 24 * MAX_JOBS;
+  localparam int SENT_DEPTH = 2 * DATA_BEATS * MAX_JOBS;
   localparam int EXPECT_DEPTH = 4096;
   localparam int FEED_DEPTH = 64;
   localparam int RECORD_DEPTH = 64;
@@ -237,6 +239,51 @@ module sungrebe_tb;
     note($sformatf("set %s: %0d jobs, %0d input beats, %0d output beats", name, job_count, in_total, out_total));
   endtask
 
+  // Data sent
+  logic [256:0] sent_mem [SENT_DEPTH];
+  bit sent_loaded = 1'b0;
+  int sent_marked = 0;
+  int sent_compared = 0;
+  int sent_wrong [2] = '{0, 0};
+
+  task automatic load_sent(input string name);
+    string path;
+    path = {"tests/cases/", name, "_sent.hex"};
+    foreach (sent_mem[i])
+      sent_mem[i] = '1;
+    $readmemh(path, sent_mem);
+    if (sent_mem[2 * DATA_BEATS * job_count - 1] == '1 || sent_mem[2 * DATA_BEATS * job_count] != '1) begin
+      fail($sformatf("vectors: %s does not hold %0d data beats for each of %0d jobs", path, 2 * DATA_BEATS, job_count));
+      finish_run();
+      return;
+    end
+    for (int line = 0; line < 2 * DATA_BEATS * job_count; line++)
+      if (sent_mem[line][256])
+        sent_marked++;
+    sent_loaded = 1'b1;
+    note($sformatf("set %s: %0d data beats to compare with the data sent", name, sent_marked));
+  endtask
+
+  function automatic void compare_sent(input int job, input int beat, input logic [255:0] data);
+    logic [256:0] sent;
+    sent = sent_mem[2 * DATA_BEATS * job + beat];
+    if (!sent[256])
+      return;
+    sent_wrong[beat / DATA_BEATS] += $countones(data ^ sent[255:0]);
+    sent_compared++;
+  endfunction
+
+  function automatic void report_sent(input int job, input logic [11:0] status);
+    string codeword [2];
+    codeword = '{"victim", "aggressor"};
+    for (int side = 0; side < 2; side++) begin
+      if (sent_wrong[side] != 0)
+        fail($sformatf("job %0d: %0d of %0d %s data bits differ from the data sent (status %03h)",
+                       job, sent_wrong[side], 256 * DATA_BEATS, codeword[side], status));
+      sent_wrong[side] = 0;
+    end
+  endfunction
+
   // Vectors must agree with the stream formats before they are trusted.
   function automatic void check_job_vectors(input string name, input int job);
     logic [256:0] status_beat;
@@ -363,6 +410,7 @@ module sungrebe_tb;
   int packet_tail = 0;
   int packet_beat = 0;
   int packet_mismatches = 0;
+  int mismatch_lines = 3;
   bit output_started = 1'b0;
   bit unexpected_valid = 1'b0;
 
@@ -481,15 +529,19 @@ module sungrebe_tb;
     job = packet_job[packet_head % RECORD_DEPTH];
     if (beat != expected) begin
       packet_mismatches++;
-      if (packet_mismatches <= 3)
+      if (packet_mismatches <= mismatch_lines)
         fail($sformatf("output job %0d (vector job %0d) beat %0d\n  got      %h\n  expected %h",
                        done_count, job, packet_beat, beat, expected));
     end
+    if (sent_loaded && job >= 0 && !expected[256] && packet_beat < 2 * DATA_BEATS)
+      compare_sent(job, packet_beat, beat[255:0]);
     expect_head++;
     packet_beat++;
     if (expected[256]) begin
-      if (packet_mismatches > 3)
+      if (packet_mismatches > mismatch_lines)
         fail($sformatf("output job %0d: %0d beats differ in all", done_count, packet_mismatches));
+      if (sent_loaded && job >= 0)
+        report_sent(job, beat[11:0]);
       done_job[done_count % RECORD_DEPTH] = job;
       done_input[done_count % RECORD_DEPTH] = packet_input[packet_head % RECORD_DEPTH];
       done_cycle[done_count % RECORD_DEPTH] = int'(core_cycle);
@@ -926,11 +978,17 @@ module sungrebe_tb;
     feed_pushed++;
   endtask
 
+  function automatic int timeout_cycles(input int iterations);
+    return 4 * (JOB_BEATS + PACKET_BEATS + 500 + (iterations + 1) * ITERATION_CYCLES);
+  endfunction
+
   // Timeouts follow the iterations the model reports, so a job that runs on fails early.
   function automatic int job_timeout(input int job);
-    int iterations;
-    iterations = (job_status[job][7:0] == 8'd0) ? 1 : int'(job_status[job][7:0]);
-    return 4 * (JOB_BEATS + PACKET_BEATS + 500 + (iterations + 1) * ITERATION_CYCLES);
+    return timeout_cycles((job_status[job][7:0] == 8'd0) ? 1 : int'(job_status[job][7:0]));
+  endfunction
+
+  function automatic int limit_timeout(input int job);
+    return timeout_cycles(job_limit(job));
   endfunction
 
   task automatic wait_done(input int count, input int limit);
@@ -1108,6 +1166,52 @@ module sungrebe_tb;
     run_jobs_idle(0, job_count - 1);
   endtask
 
+  // Codewords corrected early in a long job, which must leave with the data sent. Job 0
+  // runs on the reset registers straight after the resets, with sr_tvalid and dec_tready at 1.
+  task automatic test_collapse();
+    int first;
+    expect_jobs(5);
+    for (int index = 0; index < REGISTER_COUNT; index++)
+      if (value_after_write(register_address(index), job_register[0][index]) != register_value(register_address(index)))
+        fail($sformatf("vectors: collapse job 0 does not keep register %h at its reset value", register_address(index)));
+    expect_status_bits(0, 12'h7FF, 12'h510, "at limit 16 with the victim alone converged");
+    expect_status_bits(1, 12'h7FF, 12'h401, "at limit 1");
+    expect_status_bits(2, 12'h700, 12'h300, "converged");
+    expect_status_bits(3, 12'h700, 12'h300, "converged");
+    expect_status_bits(4, 12'h700, 12'h500, "at its limit with the victim alone converged");
+    if (job_limit(1) != 1 || job_limit(2) != 16 || job_limit(4) <= 16)
+      fail("vectors: collapse jobs 1, 2 and 4 do not have limits 1, 16 and above 16");
+    for (int beat = 0; beat < JOB_BEATS; beat++)
+      if (in_mem[job_in_base[1] + beat] != in_mem[job_in_base[2] + beat])
+        fail($sformatf("vectors: collapse jobs 1 and 2 differ at input beat %0d", beat));
+    for (int job = 0; job < job_count; job++)
+      for (int beat = 0; beat < DATA_BEATS; beat++)
+        if (!sent_mem[2 * DATA_BEATS * job + beat][256])
+          fail($sformatf("vectors: collapse job %0d victim beat %0d is not compared with the data sent", job, beat));
+    wd_mode = 1;
+    mismatch_lines = 1;
+
+    // A decoder that loses a victim runs on to the limit, so each job is given its limit
+    // in time, and the packet shows how many data bits were lost.
+    read_back_registers();
+    first = started_count;
+    send_job(0);
+    wait_done(done_count + 1, limit_timeout(0));
+    if (end_cycle[first % RECORD_DEPTH] - start_cycle[first % RECORD_DEPTH] != JOB_BEATS - 1)
+      fail($sformatf("collapse job 0 loaded in %0d cycles",
+                     end_cycle[first % RECORD_DEPTH] - start_cycle[first % RECORD_DEPTH] + 1));
+    ring_read_check(ADDR_LAST);
+
+    for (int job = 1; job < job_count; job++) begin
+      program_job(job, 1'b0);
+      send_job(job);
+      wait_done(done_count + 1, limit_timeout(job));
+      ring_read_check(ADDR_LAST);
+    end
+    if (sent_compared != sent_marked)
+      fail($sformatf("%0d of %0d data beats were compared with the data sent", sent_compared, sent_marked));
+  endtask
+
   task automatic test_backpressure();
     source_random = 1'b1;
     sink_random = 1'b1;
@@ -1157,9 +1261,8 @@ module sungrebe_tb;
     ring_read_check(ADDR_LAST);
   endtask
 
-  task automatic test_passthrough();
-    wd_mode = 1;
-    run_jobs_idle(0, 0);
+  // Write-data bursts and pauses, and a core reset under random write traffic
+  task automatic passthrough_bursts();
     wd_mode = 2;
     core_steps(40);
     wd_mode = 0;
@@ -1428,6 +1531,7 @@ module sungrebe_tb;
 
     // Decoding resumes
     run_jobs_idle(0, 0);
+    passthrough_bursts();
   endtask
 
   task automatic test_ring_reset();
@@ -1539,7 +1643,9 @@ module sungrebe_tb;
     core_rst_n = 1'b1;
     ring_steps(5);
 
-    load_set((test_name inside {"workload", "limit", "flips", "framing", "tables", "parity"}) ? test_name : "mixed");
+    load_set((test_name inside {"workload", "limit", "flips", "framing", "tables", "parity", "collapse"}) ? test_name : "mixed");
+    if (test_name == "collapse")
+      load_sent(test_name);
 
     case (test_name)
       "workload": test_workload();
@@ -1553,7 +1659,7 @@ module sungrebe_tb;
       "framing": test_framing();
       "tables": test_tables();
       "parity": test_parity();
-      "passthrough": test_passthrough();
+      "collapse": test_collapse();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
     end_of_run_checks();
