@@ -3,10 +3,12 @@
 import sys
 from dataclasses import dataclass, replace
 from pathlib import Path
+from unittest import mock
 
 import numpy as np
 
 import base_matrix
+import sungrebe_model
 from base_matrix import CIRCULANT, COLUMNS, DATA_COLUMNS, LAYERS
 from channel import (
     DEFAULT_AGG_LLR,
@@ -19,6 +21,7 @@ from channel import (
     unreadable_aggressor_pair,
 )
 from sungrebe_model import (
+    APP_LIMIT,
     BEAT_BITS,
     CLEAN_TARGET,
     LAYER_MAPS,
@@ -33,6 +36,7 @@ from sungrebe_model import (
     codeword_syndrome,
     decision,
     decode,
+    extrinsic,
     job_beats,
     lane_update,
     load,
@@ -41,6 +45,7 @@ from sungrebe_model import (
     read_layer,
     rebuild_r,
     run_stream,
+    sat,
     take_working_copy,
     to_columns,
     to_lanes,
@@ -80,6 +85,14 @@ STEEP_LEVEL_TABLES = Registers(16, STEEP_LEVEL_LLR, tuple(v for v in STEEP_LEVEL
 
 # Frames by which an early aggressor converges ahead of its victim
 FROZEN_LEAD = 4 * LAYERS
+
+# Victim entries of levels 2 and 3 at -31 where the aggressor's decision is 0 and at +31
+# where it is 1, so that every changed aggressor decision on such a bit asks the neighbor
+# adjust to move a value from one saturation limit to the other.
+SWAP_TABLES = Registers(8, (31, 12, -12, -31), (31, 31, 31, 31, 31, 31, 31, 31, -31, -31, 31, 31, -31, -31, 31, 31))
+
+# Lanes of the RTL. Row r is processed by lane r mod LANES.
+LANES = 32
 
 
 @dataclass
@@ -326,6 +339,69 @@ def frozen_victim_job(name, seed, registers, frozen_frames):
     return Entry(name, job_beats(pair.job), registers, pair, ("victim",))
 
 
+# Saturation holds
+
+def decode_with(job, copy, name, rule):
+    """decode() with the model's function name replaced by rule."""
+    with mock.patch.object(sungrebe_model, name, rule):
+        return decode(job, copy)
+
+
+def low_moved(bit):
+    """adjust() with a value at -31 in bit of each column moved by a change of positive sign."""
+
+    def bit_adjust(raw, old, new, levels, hints, vic_llr):
+        lane_input, flips = adjust(raw, old, new, levels, hints, vic_llr)
+        base = 4 * levels + hints
+        delta = vic_llr[base + 2 * new] - vic_llr[base + 2 * old]
+        moved = (raw == -APP_LIMIT) & (old != new) & (delta > 0)
+        moved[:, np.arange(CIRCULANT) != bit] = False
+        return np.where(moved, sat(raw + delta), lane_input), flips
+
+    return bit_adjust
+
+
+def high_taken_whole(lane):
+    """extrinsic() with a value at +31 taken whole whatever the sign of R_old, in the rows
+    of one lane."""
+
+    def lane_extrinsic(a, r_old):
+        rows = np.arange(a.shape[1]) % LANES == lane
+        return np.where((a == APP_LIMIT) & rows[None, :], a, extrinsic(a, r_old))
+
+    return lane_extrinsic
+
+
+def low_hold_job(name, seed, noise, registers):
+    """First pair from seed on whose output would change if the neighbor adjust moved a value
+    at -31 by a change of positive sign in one bit position alone, whichever of the 64 that is."""
+    copy = take_working_copy(registers)
+
+    def every_bit_shows(pair, result):
+        return all(
+            not same_output(decode_with(pair.job, copy, "adjust", low_moved(bit)), result)
+            for bit in range(CIRCULANT)
+        )
+
+    pair, _ = search(seed, noise, registers, every_bit_shows)
+    return Entry(name, job_beats(pair.job), registers, pair)
+
+
+def high_hold_job(name, seed, noise, registers):
+    """First pair from seed on whose output would change if a value at +31 were taken whole
+    against a negative R_old in one lane alone, whichever of the lanes that is."""
+    copy = take_working_copy(registers)
+
+    def every_lane_shows(pair, result):
+        return all(
+            not same_output(decode_with(pair.job, copy, "extrinsic", high_taken_whole(lane)), result)
+            for lane in range(LANES)
+        )
+
+    pair, _ = search(seed, noise, registers, every_lane_shows)
+    return Entry(name, job_beats(pair.job), registers, pair)
+
+
 # Job sets
 
 def workload_set():
@@ -403,6 +479,8 @@ def framing_set():
 def tables_set():
     # The second job holds the reset aggressor table, a steeper victim table
     # with one entry written as -32 (stored as -31), and limit 0 (run as 1).
+    # The last two start from the first seeds from 6200 and 6300 on that meet their
+    # criteria, because each seed that fails costs up to 64 decodes.
     _, steep = llr_tables(scale=2.6)
     vic_llr = list(steep)
     vic_llr[12] = -32
@@ -410,6 +488,8 @@ def tables_set():
     return [
         good("first", 6000, NOISY, with_limit(MODEL_TABLES, 5)),
         good("second", 6100, NOISY, second, runs_to_limit),
+        low_hold_job("low_hold", 6228, (0.7, 0.5), SWAP_TABLES),
+        high_hold_job("high_hold", 6318, (0.45, 0.45), with_limit(STEEP_LEVEL_TABLES, 4)),
     ]
 
 

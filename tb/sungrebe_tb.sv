@@ -1230,34 +1230,42 @@ module sungrebe_tb;
     run_jobs_idle(0, job_count - 1);
   endtask
 
-  // Job 1's tables and limit are written while job 0 decodes, and the sink waits for the last write.
+  // Each job's tables and limit are written while the job before it decodes, and the sink
+  // waits for the last write. Jobs 2 and 3 depend on the hold of a saturated value in the
+  // neighbor adjust and in the lanes.
   task automatic test_tables();
     bit differs;
-    expect_jobs(2);
-    differs = 1'b0;
-    for (int index = 0; index < REGISTER_COUNT; index++)
-      if (job_register[0][index] != job_register[1][index])
-        differs = 1'b1;
-    if (!differs)
-      fail("vectors: the two tables jobs use the same registers");
+    expect_jobs(4);
+    for (int job = 1; job < job_count; job++) begin
+      differs = 1'b0;
+      for (int index = 0; index < REGISTER_COUNT; index++)
+        if (job_register[job - 1][index] != job_register[job][index])
+          differs = 1'b1;
+      if (!differs)
+        fail($sformatf("vectors: tables jobs %0d and %0d use the same registers", job - 1, job));
+    end
+    for (int job = 2; job < 4; job++)
+      expect_status_bits(job, 12'h700, 12'h400, "at its limit with neither codeword converged");
     wd_mode = 1;
     program_job(0, 1'b1);
     read_back_registers();
     send_job(0);
-    wait_ended(ended_count + 1);
-    sink_hold = 1'b1;
-    writes_while_decoding = 0;
-    program_job(1, 1'b0);
-    note($sformatf("%0d register writes landed while job 0 decoded", writes_while_decoding));
-    if (writes_while_decoding == 0)
-      fail("no register write landed while job 0 decoded");
-    read_back_registers();
-    @(negedge core_clk);
-    sink_hold = 1'b0;
-    wait_done(done_count + 1, job_timeout(0));
-    ring_read_check(ADDR_LAST);
-    send_job(1);
-    wait_done(done_count + 1, job_timeout(1));
+    for (int job = 1; job < job_count; job++) begin
+      wait_ended(ended_count + 1);
+      sink_hold = 1'b1;
+      writes_while_decoding = 0;
+      program_job(job, 1'b0);
+      note($sformatf("%0d register writes landed while job %0d decoded", writes_while_decoding, job - 1));
+      if (writes_while_decoding == 0)
+        fail($sformatf("no register write landed while job %0d decoded", job - 1));
+      read_back_registers();
+      @(negedge core_clk);
+      sink_hold = 1'b0;
+      wait_done(done_count + 1, job_timeout(job - 1));
+      ring_read_check(ADDR_LAST);
+      send_job(job);
+    end
+    wait_done(done_count + 1, job_timeout(job_count - 1));
     ring_read_check(ADDR_LAST);
   endtask
 
