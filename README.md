@@ -173,12 +173,13 @@ kit or of the flow is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make -j 3 --output-sync=target ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through placement for A0, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff` | rebuilds both revisions to GDS, then runs the sign-off command, the floorplan and layout checks, the scan shift simulation and the four-state check; stage times go to `build/stage_times_REV.txt` |
+| `make -j 3 --output-sync=target ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check of the RTL, the flow through placement for A0, `signoff run --early` on the placed database and the floorplan check, which also traces the 16 scan chains and checks every supply pin, and then runs on three broken copies of the database (`make check-floorplan-broken`) |
+| `make signoff` | rebuilds both revisions to GDS, then runs the sign-off command, the floorplan and layout checks, the scan shift simulation and the four-state check on each revision's netlist; stage times go to `build/stage_times_REV.txt` |
 | `make check-layout` | SLVT share, signal layers and supply pins of a database (`flow/check_layout.tcl`) |
 | `make scan-shift` | scan shift through all 16 chains of a database in Icarus (`tests/scan/`) |
 | `make power-sources REV=a0` | rewrites the feed points of `signoff/sungrebe_REV.toml` from the floorplan |
-| `make four-state` | the four-state reset check in Icarus (`tests/four_state/`) |
+| `make four-state` | the four-state reset check of the RTL in Icarus (`tests/four_state/`); `make four-state-netlist ODB=...` runs it on the netlist of a database, and `make four-state-broken` shows it failing with one flop's reset cut |
+| `python3 model/collapse_study.py` | counts, over random jobs, victims that the model loses after they were right (specification, Arithmetic) |
 | `make cases` | rewrites `tests/cases` from the model |
 | `make synth floorplan place cts groute route eco eco-vt final REV=a0` | one stage of the flow; each stage keeps its database under `build/flow/REV` and is redone only when its inputs change; detailed route stops after 20 passes (`flow/stages/droute.mk`); `eco` repairs timing on the routed database (`flow/eco.tcl`) and, when it fails, passes the routed database on unchanged and leaves `build/flow/REV/eco.failed`, which fails `make signoff`; `eco-vt` swaps threshold voltages along the failing paths of the ECO's extracted route (`flow/eco_vt.tcl`) |
 | `make views REV=a0` | hand-off views of a revision's final database into `build/views/REV`: GDS, abstract LEF, netlists, SPEF of each corner, SDC of each mode, a timing model for each mode and corner, each in an OpenROAD session of its own (`flow/views.mk`, `doc/integration.rst`) |
