@@ -33,6 +33,7 @@ module adjuster
   logic [ROWS-1:0]                    subtract;
   logic [ROWS-1:0][7:0]               addend;
   logic [ROWS-1:0]                    held;
+  logic [7:0]                         change;
 
   function automatic logic signed [DELTA_BITS-1:0] table_value(input int entry);
     table_value = DELTA_BITS'(signed'(vic_llr[APP_BITS * entry +: APP_BITS]));
@@ -64,9 +65,9 @@ module adjuster
   // Stage 2, add or subtract and saturate
   always_comb begin
     for (int j = 0; j < ROWS; j++) begin
-      addend[j] = subtract[j] ? ~8'(signed'(delta[j])) : 8'(signed'(delta[j]));
-      held[j] = (raw_values[j] == APP_HIGH && (subtract[j] ^ delta[j][DELTA_BITS-1]))
-             || (raw_values[j] == APP_LOW && !(subtract[j] ^ delta[j][DELTA_BITS-1]));
+      change = subtract[j] ? ~8'(signed'(delta[j])) : 8'(signed'(delta[j]));
+      addend[j] = change;
+      held[j] = (raw_values[j] == APP_HIGH && change[7]) || (raw_values[j] == APP_LOW && !change[7]);
       adjusted_values[j] = held[j] ? raw_values[j]
                                    : saturate(8'(signed'(raw_values[j])) + addend[j] + 8'(subtract[j]));
     end
