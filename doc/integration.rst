@@ -69,18 +69,20 @@ block's flow does, so the variable must be left unset at the chip level.
 ``make pins REV=a0`` or ``REV=b0`` writes the pin list of the routed
 database to ``doc/pins_REV.csv``, one line for each signal port with its
 edge, layer and pin centre. The committed lists come from the final
-databases of run r13 (A0 at commit ``9bf7872``, B0 at ``6206693``), and
-``make pin-compare`` passes on them (1,167 ports; east pins moved by
--10.206 um with the edge).
+databases of run r13 (A0 at commit ``9bf7872``, B0 at ``6206693``); A0's
+list written from run r14's database is the same. ``make pin-compare``
+passes on them (1,167 ports; east pins moved by -10.206 um with the edge).
 
-The views of both revisions were built from those same databases
+The views of both revisions were built from those r13 databases
 (``make views-files -j 1``; 433 s for A0 and 438 s for B0, each session
-between 22 and 73 s). In both, the func models give timing arcs to 1,150 of
+between 22 and 73 s), and A0's again from its r14 database (``make views
+REV=a0``, 220 s at two sessions). In each, the func models give timing arcs to 1,150 of
 their 1,169 ports and the shift models to 1,165: the func models have no
 arc at ``scan_en`` and the sixteen ``scan_in`` ports (held by case analysis
 or false in that mode), and both leave out VDD and VSS. The fast and the
 slow model differ as their corners do (clock to ``dec_tvalid``, first
-table entry: 536 ps fast, 889 ps slow, B0). These views are of databases
+table entry: 536 ps fast, 889 ps slow on B0 r13, 634 and 970 ps on A0
+r14). These views are of databases
 that are not signed off (``signoff/pending``).
 
 Corners and modes
@@ -331,19 +333,20 @@ B0        192 on 16 straps      204 on 17 straps
 ========  ====================  ====================
 
 The static drop was measured with these feed points by sign-off's drop
-analysis on the routed databases of run r13 (record
-``runs/017-b0-eco-and-spef-repair.rst``), against the limit of
+analysis on the routed databases of run r14 for A0 (record
+``runs/018-arithmetic-mend-and-a0-rebuild.rst``) and of run r13 for B0
+(record ``runs/017-b0-eco-and-spef-repair.rst``), against the limit of
 ``specification.rst``:
 
 ========  ==================  ==================
 revision  VDD worst drop      VSS worst rise
 ========  ==================  ==================
-A0        7.47 mV (1.07%)     7.51 mV (1.07%)
+A0        7.89 mV (1.13%)     7.70 mV (1.10%)
 B0        7.05 mV (1.01%)     8.74 mV (1.25%)
 ========  ==================  ==================
 
-Sign-off reports the larger of the two for each revision. Run r12 read
-1.15% (A0) and 1.25% (B0). An earlier
+Sign-off reports the larger of the two for each revision. Run r13 read
+1.07% for A0, and run r12 1.15% (A0) and 1.25% (B0). An earlier
 floorplan (run r8) read 3.0% on VDD from one rail just under the lower tier,
 where only 7 of the usual 35 via stacks fit; the floorplan has since cut the
 row of that rail.

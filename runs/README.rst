@@ -520,3 +520,51 @@ working build at the same commit.
      - 102,670
      - 13,990.1
      - ``017-b0-eco-and-spef-repair.rst``
+   * - r14
+     - ``ee3ded0``
+     - a0
+     - rebuild from synthesis with the mended arithmetic (``b516345``), fanout limit 24 and supply connection at placement; placement (placement parasitics)
+     - -83.7
+     - -390.0
+     -
+     -
+     -
+     - 85,736
+     - 11,537.1
+     - ``018-arithmetic-mend-and-a0-rebuild.rst``
+   * - r14
+     - ``ee3ded0``
+     - a0
+     - tree (placement parasitics), then global route (global-route parasitics, no repair)
+     - -23.5 / -423.5
+     - -495.8 / -111,249
+     - -50.7 / -92.7
+     - 0
+     -
+     - 103,009
+     - 13,829.6
+     - ``018-arithmetic-mend-and-a0-rebuild.rst``
+   * - r14
+     - ``ee3ded0``
+     - b0
+     - placement and tree (placement parasitics); global route stopped twice, in its extra rounds, to leave A0's route and ECO the memory
+     - -42.0
+     - -1,109.5
+     - -81.8
+     -
+     -
+     - 103,461
+     - 13,850.4
+     - ``018-arithmetic-mend-and-a0-rebuild.rst``
+   * - r14
+     - ``ee3ded0``
+     - a0
+     - detailed route (58 min, 40.5 GB), ECO, threshold-voltage round and final stage under make, sign-off in full: SIGNOFF FAIL, 24 checks passed (drc, lvs, routing, grid, ir, rtl, equiv, gatesim among them); failed: slack; clocks and electrical open
+     - -131.4 (SS)
+     - -2,826
+     - -47.7 (FF)
+     -
+     - 0
+     - 103,270
+     - 13,917.6
+     - ``018-arithmetic-mend-and-a0-rebuild.rst``

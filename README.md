@@ -9,96 +9,92 @@ single-port SRAM macros, delivered as revision A0 and as revision B0, which
 cedes a strip along the east edge. The block is one flat level, so no timing
 across a hierarchy is needed.
 
-![A0 routed, run r13: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
+![A0 routed, run r14: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
 
-![A0 signal wiring from the GDS of run r13: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
+![A0 signal wiring from the GDS of run r14: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
 
 ![B0 routed, run r13, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
 
 ## Status
 
-The block is not signed off. The latest sign-off runs are those of run r13
-(`runs/017-b0-eco-and-spef-repair.rst`): each revision's route of run r11
-through the ECO stage, the threshold-voltage round and the final stage under
-`make`, A0 at commit `9bf7872` (setup and hold repaired on the extracted
-parasitics) and B0 at commit `6206693` (the ECO before that change).
+The block is not signed off. Commit `b516345` mends the decoder's
+arithmetic, so that a corrected codeword no longer falls apart in later
+iterations (specification, Arithmetic), and run r14
+(`runs/018-arithmetic-mend-and-a0-rebuild.rst`) rebuilt A0 from synthesis
+with it, through the ECO stage, the threshold-voltage round and the final
+stage under `make`, with the flow of commit `ee3ded0` and no step by hand.
 `signoff/pending` lists every failing item with its figure and cause; a
-partial sign-off run on A0 found each of its rows failing as written. What
-stands, as of commit `f50b3b9`:
+partial sign-off run on A0 found each of its A0 rows failing as written. What
+stands, as of commit `9db3fc0`:
 
-- A0, run r13: SIGNOFF FAIL, 22 checks passed, among them drc, lvs,
-  routing (no violation), grid, ir (1.07% drop), rtl, equiv, gatesim,
-  crossings and power (136.0 mW); rtl and ir failed only on stale pending
-  rows of its work folder. Misses: setup -258.5 ps at SS (397 endpoints,
-  17.3 ns in all; r12: -256.0 ps, 423, 15.64 ns), -73.5 ps at TT (7), -9.1
-  ps at FF (1); hold -63.1 ps at FF (25 endpoints, lanes 9, 11, 24, 25 and
-  27 among them) and -14.7 ps at TT (2); 1,140 slew and 2 capacitance pins
-  at SS (r12: 32); clock slew 364.1 ps at TT (335 pins); port skew 100.8 ps
-  (33 of 1,120 port registers). Its own checks pass on the same database:
-  floorplan (42.63%), layout (SLVT 9.23%), scan shift through all 16 chains
-  and the four-state check. This database comes from the scripts alone; r12's
-  had rested on two steps run by hand.
-- B0, run r13 (`runs/017-b0-eco-and-spef-repair.rst`): its route of run
-  r11 through the ECO stage, the threshold-voltage round and the final stage
-  under `make` at commit `6206693`. SIGNOFF FAIL, 21 checks passed, among
-  them drc, lvs, rtl, equiv and gatesim; routing (no violation), grid and ir
-  (1.25% drop) failed only on stale pending rows, since removed. Misses:
-  setup -405.5 ps at SS (162 endpoints; r12: -592.9), -119.8 ps at TT, met
-  at FF; hold -7.4 ps at FF (2 endpoints); shift-mode hold now met; pulse
-  width, clock slew (477.9 ps) and port skew (136.5 ps) at the
-  pass-through's `out_valid`; 1,356 slew and 31 capacitance pins. Its own
-  checks pass on the same database: layout (SLVT 7.08%), scan shift through
-  all 16 chains and the four-state check.
-- The ECO stage times `scan_in` as shift mode does, keeps wires out of a
-  band under the lower tier's macros, leaves out the padding that had pushed
-  resized cells out of full rows, routes again the nets of a few violations
-  left over its input's, and (from `9bf7872`) repairs setup and hold on the
-  extracted parasitics before `repair_design` makes its estimate: on A0 the
-  ECO's own route then read -287.1 ps at SS, against -510.8 ps when the
-  repair had timed the placement estimate. The estimate reads a median of
-  half the extracted slew on long nets, so `repair_design` still misses most
-  slew violations.
-- The threshold-voltage round (`make eco-vt`) extracts the ECO's route and
-  swaps flavours only, with no cell moved and no wire touched: on A0 it took
-  -287.1 to -258.5 ps, and sign-off read the same -258.5 ps.
-- Hand-off views of both r13 databases are built (`make views-files`, about
-  7 minutes a revision, into `build/views/REV`, not committed); the pin lists
-  `doc/pins_a0.csv` and `doc/pins_b0.csv` are written from the same
-  databases and `make pin-compare` passes on them.
+- A0, run r14: SIGNOFF FAIL, 24 checks passed, among them drc, lvs,
+  routing (no violation), grid, ir (1.13% drop), rtl, equiv, gatesim,
+  bench, mutants, crossings and power (134.7 mW); failed: slack; open (each
+  miss listed in `signoff/pending`): clocks, electrical. Misses: setup
+  -131.4 ps at SS (59 endpoints, 2.83 ns in all; r13: -258.5 ps, 397, 17.3
+  ns), met at TT and FF; hold -47.7 ps at FF (16 endpoints, all but two from
+  `dec_tready`) and -11.0 ps at TT (2), both modes; clock slew 279.0 ps at
+  TT (128 pins; r13: 364.1 ps, 335); port skew 126.9 ps (639 of 1,120 port
+  registers; r13: 100.8 ps, 33); 978 slew pins and 1 capacitance pin at SS
+  (r13: 1,140 and 2). Its own checks on the same database: floorplan
+  (42.69%, 16 scan chains of 819 to 820 flops, every supply pin connected)
+  layout (SLVT 7.83%), scan shift through all 16 chains, and the
+  four-state check on the netlist written from the routed database pass.
+  (Four-state results of r13 and earlier were runs of the RTL.)
+- B0 was placed and its tree built with the mended RTL in run r14 (tree
+  stage: setup -42.0 ps, hold -81.8 ps on the placement estimate), and its
+  global route was stopped twice to leave A0's detailed route and ECO the
+  memory; it has not been routed. Its latest sign-off is run r13
+  (`runs/017-b0-eco-and-spef-repair.rst`) on the RTL before the mend:
+  SIGNOFF FAIL, 21 checks passed, setup -405.5 ps at SS, hold -7.4 ps at
+  FF, and the other misses of its rows in `signoff/pending`.
+- Placement now limits fanout to 24 before its repair (2,392 buffers on
+  1,293 nets of A0) and connects the supply pins of the cells that it
+  makes, which the floorplan check found on no net in the earlier placed
+  databases (9,229 cells).
+- The ECO stage repairs setup and hold on the extracted parasitics and then
+  slew on the placement estimate, and the threshold-voltage round swaps
+  flavours on the ECO's extracted route with no cell moved: on A0 of run
+  r14 the ECO's route read -251.1 ps at SS and the round took it to -131.4
+  ps, which sign-off read.
+- Hand-off views of A0's r14 database are built (`make views REV=a0`, 220
+  s, into `build/views/a0`, not committed; B0's were built from its r13
+  database). The pin list `doc/pins_a0.csv` written from r14's database
+  equals the committed one, and `make pin-compare` passes.
 - Function: the reference model writes the vectors and the RTL matches it
-  bit for bit: sign-off's `bench` passes all runs, `coverage` passes, and
-  `mutants` passes (two survivors that change nothing at the ports, as
+  bit for bit. Sign-off's `bench` passes all twelve runs, among them the
+  collapse run, which checks corrected codewords against the data sent and
+  failed on the RTL before the mend; `coverage` passes, and `mutants` passes
+  with 28 of 30 caught (the two survivors change nothing at the ports, as
   `tb/README.rst` explains). All three run in CI.
-- RTL freeze: the RTL of commit `63edd0c` is frozen. Since then `57f09be`
-  registers the lane controls per group and removes the gates stacked under
-  the lane write gate, a later commit restates one check-memory select so
-  that Icarus elaborates it, with the logic unchanged, and two changes let
-  sign-off's rtl check match the netlist's registers (record 013); the
-  rtl check's register comparison passes on both revisions in runs r12 and
-  r13.
-- Synthesis gives 81,787 cells at 32 lanes (sign-off's count of runs r12 and r13),
+- RTL: the RTL of commit `63edd0c` was frozen. Since then `57f09be`
+  registers the lane controls per group, two changes let sign-off's rtl
+  check match the netlist's registers (record 013), `b516345` mends the
+  arithmetic, and `9db3fc0` restates one term of the adjuster so that
+  Icarus elaborates it, with the logic proved unchanged (record 018).
+- Synthesis gives 82,393 cells at 32 lanes (sign-off's count of run r14),
   not the estimate of about 50,000; the specification gives the measured
   count and the reason.
 - CI synthesizes, scan-inserts and places A0 from a clean clone, and
-  `signoff run --early` and the floorplan check pass on the placed database.
+  `signoff run --early` and the floorplan check, with its scan-chain trace,
+  supply pins and broken copies, pass on the placed database.
 - Specification, interface, integration notes, floorplan derivation and the
   design review table are in `doc/`.
 
 Open:
 
 - Every row of `signoff/pending`.
-- B0's ECO has not been run with the repair on the extracted parasitics.
-- Timing after routing: the `wd_in` hold cells of the tree stage stand far
-  from their pins in the full north strip; slew on long nets is not repaired
-  on the extracted parasitics; the lane paths that fail both setup and fast
-  hold launch and capture on different gated branches; the leaf net of the
-  worst clock pin is routed on M2 and M3, where the tree builder assumed M5,
-  and reads 346 ps of slew against 58 on the tree's estimate (record 017); the port banks did not hold once
-  routed. These need the tree stage of both revisions built again.
+- B0 with the mended RTL: global route, detailed route, ECO and sign-off.
+- Timing after routing: the `dec_tready` paths to `unload` and to
+  `ring_node.registers.last` fail setup at SS and hold at FF together;
+  slew on long nets is not repaired on the extracted parasitics; clock leaf
+  nets are routed on M2 and M3, where the tree assumed M5, because the
+  global router gives the clock layers to non-leaf nets only; the port
+  registers' skew was not examined in run r14.
 - A clean `make signoff` of both revisions within one session: a detailed
-  route or an ECO of either revision takes 40 to 44 GB and over an hour at
+  route or an ECO of either revision takes 40 to 44 GB and about an hour at
   fourteen threads, so none run side by side on this machine, and one
-  revision's route, ECO and sign-off take about four hours.
+  revision's route, ECO and sign-off take about three hours.
 - Release 1.0 is not made: it needs that clean run.
 - A weakness of the arithmetic: the six-bit APP cannot hold a strong channel
   value and three messages, so a codeword that is right but has not yet
@@ -109,28 +105,29 @@ Open:
 
 ## Targets and results
 
-Sign-off's own figures from the routed databases with extracted parasitics,
-run r13 (`runs/017-b0-eco-and-spef-repair.rst`, `runs/signoff.csv`): A0
-through the ECO and threshold-voltage round of commit `9bf7872`, B0 through
-those of commit `6206693`, each from its route of run r11.
+Sign-off's own figures from the routed databases with extracted parasitics
+(`runs/signoff.csv`): A0 from run r14 (`runs/018-arithmetic-mend-and-a0-rebuild.rst`),
+rebuilt from synthesis with the mended arithmetic; B0 from run r13
+(`runs/017-b0-eco-and-spef-repair.rst`), on the RTL before the mend, through
+the ECO and threshold-voltage round of commit `6206693`.
 
-| target | specification | A0 measured | B0 measured |
+| target | specification | A0 measured (r14) | B0 measured (r13, RTL before the mend) |
 |---|---|---|---|
-| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -258.5 ps, 397 endpoints (SS); -73.5 ps (TT); -9.1 ps (FF); hold WNS -63.1 ps (FF), -14.7 ps (TT), both modes | setup WNS -405.5 ps, 162 endpoints (SS); -119.8 ps (TT); met (FF); hold WNS -7.4 ps (FF), both modes |
+| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -131.4 ps, 59 endpoints (SS); met (TT, FF); hold WNS -47.7 ps (FF), -11.0 ps (TT), both modes | setup WNS -405.5 ps, 162 endpoints (SS); -119.8 ps (TT); met (FF); hold WNS -7.4 ps (FF), both modes |
 | ring clock | 10 ns, asynchronous | met in both modes | met in both modes |
 | throughput | iteration cycles x lanes at most 70,656 | 1,984 x 32 = 63,488 | the same |
-| cells | ceiling 100,000, planned about 50,000 | 81,787 synthesized, 102,670 placed | 81,787 synthesized, 101,860 placed |
-| SLVT share | at most 32% of cells | 9.23% (`make check-layout`, passed) | 7.08% (`make check-layout`, passed) |
-| utilization | A0 43%, B0 48% | 42.63% at placement (`make check-floorplan-rev`, passed) | 47.57% (r10's placed database) |
+| cells | ceiling 100,000, planned about 50,000 | 82,393 synthesized, 103,270 in the routed database | 81,787 synthesized, 101,860 placed |
+| SLVT share | at most 32% of cells | 7.83% (`make check-layout`, passed) | 7.08% (`make check-layout`, passed) |
+| utilization | A0 43%, B0 48% | 42.69% at placement (`make check-floorplan-rev`, passed) | 47.63% at placement of run r14 (passed) |
 | aspect ratio | 1.4 tall to 1 wide (A0) | 1.399 (188.30 x 263.52 um core) | 178.09 x 263.52 um core |
-| port registers | within 46.85 ps of the mean arrival | 33 of 1,120 over, worst 100.8 ps (SS) | 526 of 1,120 over, worst 136.5 ps (SS) |
-| clock slew | at most 60 ps at TT | 364.1 ps at 335 pins | 477.9 ps at 21 pins |
-| signal slew, load | 320 ps, Liberty's capacitance limits | 1,140 slew pins, 2 capacitance pins (SS) | 1,356 slew pins, 31 capacitance pins (SS) |
-| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.50 m), none on M1, M8, M9 | wires on M2 to M7 (1.41 m), none on M1, M8, M9 |
-| static IR drop | under 3% per rail | 1.07% | 1.25% (8.7 mV) |
-| power | no limit; measured on the workload | 136.0 mW | 134.3 mW |
+| port registers | within 46.85 ps of the mean arrival | 639 of 1,120 over, worst 126.9 ps (SS) | 526 of 1,120 over, worst 136.5 ps (SS) |
+| clock slew | at most 60 ps at TT | 279.0 ps at 128 pins | 477.9 ps at 21 pins |
+| signal slew, load | 320 ps, Liberty's capacitance limits | 978 slew pins, 1 capacitance pin (SS) | 1,356 slew pins, 31 capacitance pins (SS) |
+| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.41 m), none on M1, M8, M9 | wires on M2 to M7 (1.41 m), none on M1, M8, M9 |
+| static IR drop | under 3% per rail | 1.13% (7.9 mV) | 1.25% (8.7 mV) |
+| power | no limit; measured on the workload | 134.7 mW | 134.3 mW |
 | DRC, LVS | clean | DRC, LVS and routing passed | DRC, LVS and routing passed |
-| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 22 checks passed | SIGNOFF FAIL, 21 checks passed |
+| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 24 checks passed | SIGNOFF FAIL, 21 checks passed |
 
 ## Layout of the repository
 
@@ -147,7 +144,8 @@ those of commit `6206693`, each from its route of run r11.
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 
-CI (`.ci/run`) took 20 min 19 s in a clean clone of commit `f50b3b9` (five of
+CI (`.ci/run`) took 18 min 2 s in a clean clone of commit `9db3fc0` (five of five
+stages passing, beside A0's final stage and sign-off), 20 min 19 s in one of commit `f50b3b9` (five of
 five stages passing, with no flow run beside it), 18 min 53 s in one of commit `a7efd84`, 16 min 29 s in one of commit `2288c80` (five of
 five stages passing, beside B0's final stage and sign-off), 20 min 15 s in a clean clone of commit `755c224` and
 24 min 49 s in one of commit `ca550fc` (run r10, each while two global
