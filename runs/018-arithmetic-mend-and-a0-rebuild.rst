@@ -172,9 +172,12 @@ to 639 registers over; its cause was not examined.
 The two worst clock pins (``g_lane[20]`` and ``g_lane[21]``
 ``running_row[27]``, 279.0 and 276.9 ps at TT) sit on a ten-flop leaf net
 that ``cts_post``'s far-leaf split made (``cts_post_clock_leaf_net_025487``).
-Its buffer stands about 25 um from its flops in the routed database, its
-global-route guides run 263 um (119 on M3, 63 on M2, 47 on M5) for a span
-of about 35 um, and the SPEF gives it 38.6 fF at TT. The global router gives
+Its buffer stands at the centre of the leaf's ten flops, among eight of
+them, while the two failing flops lie about 28 um east; nothing moved after
+the tree stage. The leaf's global-route guides run 263 um (119 on M3, 63 on
+M2, 47 on M5), and the SPEF gives the net 38.6 fF at TT. The tree builder's
+cluster thus spans more than its 20 um limit, and the long branches are
+routed as signal wire. The global router gives
 the clock layers (M5 to M7) to non-leaf clock nets only
 (``isNonLeafClock``), and the leaf nets' guides of this run lie mostly on M2
 (23.1 mm) and M3 (18.6 mm) of 61.1 mm. The third pin, the pass-through's
