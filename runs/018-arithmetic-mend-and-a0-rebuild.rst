@@ -187,7 +187,9 @@ A0's own checks on the final database: floorplan (42.69%, 16 chains of 819
 to 820 flops, 181,830 supply pins on VDD and VSS, 7 s), layout (SLVT 7.83%
 of 103,270 cells, 44 s), scan shift through all 16 chains (19 of 19, 239 s)
 and, for the first time, the four-state check on the netlist written from
-the routed database (9 of 9, 109 s). Every four-state result recorded before
+the routed database (9 of 9, 109 s). On B0's placed database of this run the
+floorplan check passed (16 chains of 819 to 820 flops, 179,560 supply pins,
+47.63%) and the four-state check of its netlist passed 9 of 9 (113 s). Every four-state result recorded before
 this run, r13's included, was a run of the RTL: the revision checks passed
 the database to a script that did not read it.
 
