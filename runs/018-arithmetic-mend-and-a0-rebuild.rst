@@ -6,8 +6,9 @@ Run r14 is the first layout of the mended decoder arithmetic (commit
 ran again from synthesis: both revisions through placement and the tree
 stage side by side, A0 through global route, detailed route, the ECO, the
 threshold-voltage round, the final stage and the sign-off command in full.
-B0's global route was stopped to give A0's detailed route the memory, run
-again beside A0's ECO, and B0 was not routed in this run. The flow, RTL and
+B0's global route was stopped twice to give A0's detailed route and ECO the
+memory, ran a third time to its end with overflow left, and B0 was not
+routed in this run. The flow, RTL and
 constraints are those of commit ``ee3ded0`` (``a5d2669`` adds only tests,
 vectors and documents).
 
@@ -203,6 +204,20 @@ and ``equiv_induct`` between the two versions of the module proved all
 1,528 equivalence cells, and the same script on a copy with the +31 hold's
 sign inverted left 64 unproven. The routed database of this run comes from
 the RTL before that restatement.
+
+B0's global route
+-----------------
+
+Run a third time beside the last checks of A0, B0's global route ended its
+30 rounds in 2,162 s with overflow left (376 in all, 93 edges, at most 9 on
+a horizontal edge) and the stage finished with antenna repair skipped, as
+the stage does after an overflowing route: setup -766.8 ps and hold -115.8
+ps on global-route parasitics, 107,374 instances. In run r10 the global
+route of B0's tree had reached no overflow after 23 rounds. This tree
+carries the fanout limit's buffers at 59.7% of the core less macros (r10's
+B0 at placement: 47.57% of the cell area at floorplan; the placed figure was
+not compared), and whether those buffers cause the overflow was not
+examined.
 
 What was not done
 -----------------

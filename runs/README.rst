@@ -558,6 +558,18 @@ working build at the same commit.
      - ``018-arithmetic-mend-and-a0-rebuild.rst``
    * - r14
      - ``ee3ded0``
+     - b0
+     - global route after two stops for memory: 30 rounds with overflow left, stage finished without antenna repair (global-route parasitics, no repair)
+     - -766.8
+     - -122,798.2
+     - -115.8
+     - 376 (93 edges)
+     -
+     - 107,374
+     -
+     - ``018-arithmetic-mend-and-a0-rebuild.rst``
+   * - r14
+     - ``ee3ded0``
      - a0
      - detailed route (58 min, 40.5 GB), ECO, threshold-voltage round and final stage under make, sign-off in full: SIGNOFF FAIL, 24 checks passed (drc, lvs, routing, grid, ir, rtl, equiv, gatesim among them); failed: slack; clocks and electrical open
      - -131.4 (SS)

@@ -42,9 +42,9 @@ stands, as of commit `9db3fc0`:
   four-state check on the netlist written from the routed database pass.
   (Four-state results of r13 and earlier were runs of the RTL.)
 - B0 was placed and its tree built with the mended RTL in run r14 (tree
-  stage: setup -42.0 ps, hold -81.8 ps on the placement estimate), and its
-  global route was stopped twice to leave A0's detailed route and ECO the
-  memory; it has not been routed. Its latest sign-off is run r13
+  stage: setup -42.0 ps, hold -81.8 ps on the placement estimate); its
+  global route, run to its end after two stops for memory, left an
+  overflow of 376 after 30 rounds, and it has not been routed. Its latest sign-off is run r13
   (`runs/017-b0-eco-and-spef-repair.rst`) on the RTL before the mend:
   SIGNOFF FAIL, 21 checks passed, setup -405.5 ps at SS, hold -7.4 ps at
   FF, and the other misses of its rows in `signoff/pending`.
@@ -84,7 +84,8 @@ stands, as of commit `9db3fc0`:
 Open:
 
 - Every row of `signoff/pending`.
-- B0 with the mended RTL: global route, detailed route, ECO and sign-off.
+- B0 with the mended RTL: a global route without overflow (376 left in run
+  r14, where r10's tree had reached none), detailed route, ECO and sign-off.
 - Timing after routing: the `dec_tready` paths to `unload` and to
   `ring_node.registers.last` fail setup at SS and hold at FF together;
   slew on long nets is not repaired on the extracted parasitics; clock leaf
@@ -144,8 +145,9 @@ the ECO and threshold-voltage round of commit `6206693`.
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 
-CI (`.ci/run`) took 18 min 2 s in a clean clone of commit `9db3fc0` (five of five
-stages passing, beside A0's final stage and sign-off), 20 min 19 s in one of commit `f50b3b9` (five of
+CI (`.ci/run`) took 16 min 26 s in a clean clone of commit `464cb15` (five of
+five stages passing, beside B0's global route), 18 min 2 s in one of commit
+`9db3fc0` (beside A0's final stage and sign-off), 20 min 19 s in one of commit `f50b3b9` (five of
 five stages passing, with no flow run beside it), 18 min 53 s in one of commit `a7efd84`, 16 min 29 s in one of commit `2288c80` (five of
 five stages passing, beside B0's final stage and sign-off), 20 min 15 s in a clean clone of commit `755c224` and
 24 min 49 s in one of commit `ca550fc` (run r10, each while two global
