@@ -214,10 +214,8 @@ a horizontal edge) and the stage finished with antenna repair skipped, as
 the stage does after an overflowing route: setup -766.8 ps and hold -115.8
 ps on global-route parasitics, 107,374 instances. In run r10 the global
 route of B0's tree had reached no overflow after 23 rounds. This tree
-carries the fanout limit's buffers at 59.7% of the core less macros (r10's
-B0 at placement: 47.57% of the cell area at floorplan; the placed figure was
-not compared), and whether those buffers cause the overflow was not
-examined.
+stands at 59.7% of the core less macros with the fanout limit's buffers, and
+whether those buffers cause the overflow was not examined.
 
 What was not done
 -----------------
