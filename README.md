@@ -25,7 +25,8 @@ with it, through the ECO stage, the threshold-voltage round and the final
 stage under `make`, with the flow of commit `ee3ded0` and no step by hand.
 `signoff/pending` lists every failing item with its figure and cause; a
 partial sign-off run on A0 found each of its A0 rows failing as written. What
-stands, as of commit `9db3fc0`:
+stands (A0's figures from run r14, whose flow and RTL are those of commit
+`ee3ded0`):
 
 - A0, run r14: SIGNOFF FAIL, 24 checks passed, among them drc, lvs,
   routing (no violation), grid, ir (1.13% drop), rtl, equiv, gatesim,
