@@ -1,5 +1,5 @@
 Arithmetic mend, placement fixes and A0 rebuilt from synthesis
-=============================================================
+==============================================================
 
 Run r14 is the first layout of the mended decoder arithmetic (commit
 ``b516345``). The build folder of the earlier runs was gone, so every stage
