@@ -113,12 +113,17 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum
 	touch $@
 
 # Global route, with repair on its parasitics
+# A revision's own hook, flow/groute_pre_REV.tcl where there is one, takes the
+# place of flow/groute_pre.tcl and sources it.
+GROUTE_PRE_REV := $(wildcard flow/groute_pre_$(REV).tcl)
+
 $(FLOW_STAMPS)/groute.sum: $(FLOW_STAMPS)/cts.done FORCE
 	$(call flow_digest,$(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/stages/route.mk \
-		flow/fastroute.tcl flow/groute_pre.tcl flow/groute_post.tcl flow/groute_final.tcl flow/dpl_reach.tcl)
+		flow/fastroute.tcl flow/groute_pre.tcl flow/groute_post.tcl flow/groute_final.tcl flow/dpl_reach.tcl \
+		$(GROUTE_PRE_REV))
 
 $(FLOW_STAMPS)/groute.done: $(FLOW_STAMPS)/groute.sum
-	$(ORFS_ROUTE) do-5_1_grt
+	$(ORFS_ROUTE) $(if $(GROUTE_PRE_REV),PRE_GLOBAL_ROUTE_TCL=$(GROUTE_PRE_REV)) do-5_1_grt
 	$(ORFS) run RUN_SCRIPT=flow/stage_report.tcl RUN_LOG_NAME_STEM=5_report \
 		REPORT_STAGE=5_1_grt
 	touch $@
