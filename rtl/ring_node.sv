@@ -2,7 +2,8 @@
 // later, requests with their hop count less one, until a request with hops at 0
 // arrives: that frame is taken and its access handed to the crossing. The
 // response frame goes out in an idle input cycle at a frame boundary, and words
-// that arrive behind it wait in a one-word hold until the input is next idle.
+// that arrive behind it wait in a one-word hold until a cycle in which no
+// arriving word is forwarded (an idle input, or a word that the node takes).
 module ring_node (
   input  logic        clk,
   input  logic        reset,
