@@ -580,3 +580,27 @@ working build at the same commit.
      - 103,270
      - 13,917.6
      - ``018-arithmetic-mend-and-a0-rebuild.rst``
+   * - r15
+     - ``ee3ded0`` with ``63388a2``
+     - b0
+     - global route of r14's tree with M6's reserve at 0 on B0 (10 min 22 s of routing; global-route parasitics, no repair)
+     - -526.5
+     - -87,740.3
+     - -104.3
+     - 0
+     -
+     - 107,374
+     -
+     - ``019-b0-route-with-mended-rtl.rst``
+   * - r15
+     - ``ee3ded0`` with ``63388a2``
+     - b0
+     - detailed route (20 passes, 1 h 58 min, 39.6 GB), ECO stopped in its detailed route (routed database passed on), threshold-voltage round and final stage under make, sign-off in full: SIGNOFF FAIL, 22 checks passed; failed: routing, lvs, slack; clocks and electrical open
+     - -420.5 (SS)
+     - -21,530
+     - -98.5 (SS)
+     -
+     - 109
+     - 103,461
+     - 13,850.4
+     - ``019-b0-route-with-mended-rtl.rst``

@@ -13,7 +13,7 @@ across a hierarchy is needed.
 
 ![A0 signal wiring from the GDS of run r14: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
 
-![B0 routed, run r13, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
+![B0 routed, run r15, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
 
 ## Status
 
@@ -23,10 +23,11 @@ iterations (specification, Arithmetic), and run r14
 (`runs/018-arithmetic-mend-and-a0-rebuild.rst`) rebuilt A0 from synthesis
 with it, through the ECO stage, the threshold-voltage round and the final
 stage under `make`, with the flow of commit `ee3ded0` and no step by hand.
+Run r15 (`runs/019-b0-route-with-mended-rtl.rst`) routed B0 with the same
+RTL and flow plus B0's global-route hook of commit `63388a2`.
 `signoff/pending` lists every failing item with its figure and cause; a
-partial sign-off run on A0 found each of its A0 rows failing as written. What
-stands (A0's figures from run r14, whose flow and RTL are those of commit
-`ee3ded0`):
+partial sign-off run on each revision found each of its rows failing as
+written. What stands (A0's figures from run r14, B0's from run r15):
 
 - A0, run r14: SIGNOFF FAIL, 24 checks passed, among them drc, lvs,
   routing (no violation), grid, ir (1.13% drop), rtl, equiv, gatesim,
@@ -42,13 +43,25 @@ stands (A0's figures from run r14, whose flow and RTL are those of commit
   layout (SLVT 7.83%), scan shift through all 16 chains, and the
   four-state check on the netlist written from the routed database pass.
   (Four-state results of r13 and earlier were runs of the RTL.)
-- B0 was placed and its tree built with the mended RTL in run r14 (tree
-  stage: setup -42.0 ps, hold -81.8 ps on the placement estimate); its
-  global route, run to its end after two stops for memory, left an
-  overflow of 376 after 30 rounds, and it has not been routed. Its latest sign-off is run r13
-  (`runs/017-b0-eco-and-spef-repair.rst`) on the RTL before the mend:
-  SIGNOFF FAIL, 21 checks passed, setup -405.5 ps at SS, hold -7.4 ps at
-  FF, and the other misses of its rows in `signoff/pending`.
+- B0, run r15, with the mended RTL: SIGNOFF FAIL, 22 checks passed, among
+  them drc, grid, ir (1.58%), rtl, equiv, gatesim, bench, mutants,
+  crossings and power (134.4 mW); failed: routing, lvs, slack; open:
+  clocks, electrical. Its global route ended with no overflow once M6, the
+  only horizontal layer over the macros, gave up its reserve on B0
+  (r14: 376 after 30 rounds). Its detailed route stopped at its 20 passes
+  with 109 violations (14 of them shorts, which lvs also fails), all in a
+  7 x 10 um patch beside the west window, where the tree stage's hold
+  repair packed 906 delay cells among the port flops (78% of a 20 x 25 um
+  box). The ECO stage, which routes every net again, ran slower than that
+  route and was stopped in its detailed route, so its repairs are not in
+  this database and `build/flow/b0/eco.failed` makes `make signoff` fail
+  for B0. Misses: setup -420.5 ps at SS (418 endpoints), -232.3 ps at TT,
+  -116.8 ps at FF; hold -98.5 ps at SS, -89.6 at TT, -84.2 at FF; clock
+  slew 157.2 ps at TT (5 pins; r13: 477.9 ps, 21); port skew 87.5 ps (543
+  of 1,120; r13: 136.5 ps, 526); 899 slew and 29 capacitance pins at SS.
+  Its own checks on the same database pass: floorplan (47.63%, 16 chains),
+  layout (SLVT 9.20%), scan shift through all 16 chains, and the
+  four-state check on the netlist written from the routed database.
 - Placement now limits fanout to 24 before its repair (2,392 buffers on
   1,293 nets of A0) and connects the supply pins of the cells that it
   makes, which the floorplan check found on no net in the earlier placed
@@ -60,8 +73,10 @@ stands (A0's figures from run r14, whose flow and RTL are those of commit
   ps, which sign-off read.
 - Hand-off views of A0's r14 database are built (`make views REV=a0`, 220
   s, into `build/views/a0`, not committed; B0's were built from its r13
-  database). The pin list `doc/pins_a0.csv` written from r14's database
-  equals the committed one, and `make pin-compare` passes.
+  database and not again from r15's, which fails routing and lvs). The
+  pin lists `doc/pins_a0.csv` and `doc/pins_b0.csv` written from r14's
+  and r15's databases equal the committed ones, and `make pin-compare`
+  passes.
 - Function: the reference model writes the vectors and the RTL matches it
   bit for bit. Sign-off's `bench` passes all twelve runs, among them the
   collapse run, which checks corrected codewords against the data sent and
@@ -72,7 +87,10 @@ stands (A0's figures from run r14, whose flow and RTL are those of commit
   registers the lane controls per group, two changes let sign-off's rtl
   check match the netlist's registers (record 013), `b516345` mends the
   arithmetic, and `9db3fc0` restates one term of the adjuster so that
-  Icarus elaborates it, with the logic proved unchanged (record 018).
+  Icarus elaborates it, with the logic proved unchanged (record 018);
+  `4c32f77` changes a comment of `rtl/ring_node.sv`. Both revisions' layouts
+  are of the RTL of `ee3ded0`, so `make` on a later commit synthesizes
+  again.
 - Synthesis gives 82,393 cells at 32 lanes (sign-off's count of run r14),
   not the estimate of about 50,000; the specification gives the measured
   count and the reason.
@@ -85,14 +103,19 @@ stands (A0's figures from run r14, whose flow and RTL are those of commit
 Open:
 
 - Every row of `signoff/pending`.
-- B0 with the mended RTL: a global route without overflow (376 left in run
-  r14, where r10's tree had reached none), detailed route, ECO and sign-off.
+- B0's detailed route and ECO: the delay cells that the tree stage packs
+  beside the west window's port flops, and an ECO whose route of every net
+  takes longer than the first route on B0.
 - Timing after routing: the `dec_tready` paths to `unload` and to
   `ring_node.registers.last` fail setup at SS and hold at FF together;
   slew on long nets is not repaired on the extracted parasitics; clock leaf
   nets are routed on M2 and M3, where the tree assumed M5, because the
-  global router gives the clock layers to non-leaf nets only; the port
-  registers' skew was not examined in run r14.
+  global router gives the clock layers to non-leaf nets only. Read from
+  r14's sign-off reports, A0's `dec_tready` misses and its worst port-skew
+  register share one cause: the unload bank's and `registers.last`'s leaf
+  buffers hang on a nine-load clock net whose wire puts about 114 ps in
+  front of each of them, so those registers are clocked about 150 ps after
+  the mean at FF (record 019).
 - A clean `make signoff` of both revisions within one session: a detailed
   route or an ECO of either revision takes 40 to 44 GB and about an hour at
   fourteen threads, so none run side by side on this machine, and one
@@ -109,27 +132,27 @@ Open:
 
 Sign-off's own figures from the routed databases with extracted parasitics
 (`runs/signoff.csv`): A0 from run r14 (`runs/018-arithmetic-mend-and-a0-rebuild.rst`),
-rebuilt from synthesis with the mended arithmetic; B0 from run r13
-(`runs/017-b0-eco-and-spef-repair.rst`), on the RTL before the mend, through
-the ECO and threshold-voltage round of commit `6206693`.
+rebuilt from synthesis with the mended arithmetic; B0 from run r15
+(`runs/019-b0-route-with-mended-rtl.rst`), the same RTL, routed with no ECO
+repair in the database.
 
-| target | specification | A0 measured (r14) | B0 measured (r13, RTL before the mend) |
+| target | specification | A0 measured (r14) | B0 measured (r15, no ECO repair) |
 |---|---|---|---|
-| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -131.4 ps, 59 endpoints (SS); met (TT, FF); hold WNS -47.7 ps (FF), -11.0 ps (TT), both modes | setup WNS -405.5 ps, 162 endpoints (SS); -119.8 ps (TT); met (FF); hold WNS -7.4 ps (FF), both modes |
+| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -131.4 ps, 59 endpoints (SS); met (TT, FF); hold WNS -47.7 ps (FF), -11.0 ps (TT), both modes | setup WNS -420.5 ps, 418 endpoints (SS); -232.3 ps (TT); -116.8 ps (FF); hold WNS -98.5 ps (SS), -89.6 ps (TT), -84.2 ps (FF), both modes |
 | ring clock | 10 ns, asynchronous | met in both modes | met in both modes |
 | throughput | iteration cycles x lanes at most 70,656 | 1,984 x 32 = 63,488 | the same |
-| cells | ceiling 100,000, planned about 50,000 | 82,393 synthesized, 103,270 in the routed database | 81,787 synthesized, 101,860 placed |
-| SLVT share | at most 32% of cells | 7.83% (`make check-layout`, passed) | 7.08% (`make check-layout`, passed) |
-| utilization | A0 43%, B0 48% | 42.69% at placement (`make check-floorplan-rev`, passed) | 47.63% at placement of run r14 (passed) |
+| cells | ceiling 100,000, planned about 50,000 | 82,393 synthesized, 103,270 in the routed database | 82,393 synthesized, 103,461 in the routed database |
+| SLVT share | at most 32% of cells | 7.83% (`make check-layout`, passed) | 9.20% (`make check-layout`, passed) |
+| utilization | A0 43%, B0 48% | 42.69% at placement (`make check-floorplan-rev`, passed) | 47.63% at placement (passed) |
 | aspect ratio | 1.4 tall to 1 wide (A0) | 1.399 (188.30 x 263.52 um core) | 178.09 x 263.52 um core |
-| port registers | within 46.85 ps of the mean arrival | 639 of 1,120 over, worst 126.9 ps (SS) | 526 of 1,120 over, worst 136.5 ps (SS) |
-| clock slew | at most 60 ps at TT | 279.0 ps at 128 pins | 477.9 ps at 21 pins |
-| signal slew, load | 320 ps, Liberty's capacitance limits | 978 slew pins, 1 capacitance pin (SS) | 1,356 slew pins, 31 capacitance pins (SS) |
+| port registers | within 46.85 ps of the mean arrival | 639 of 1,120 over, worst 126.9 ps (SS) | 543 of 1,120 over, worst 87.5 ps (SS) |
+| clock slew | at most 60 ps at TT | 279.0 ps at 128 pins | 157.2 ps at 5 pins |
+| signal slew, load | 320 ps, Liberty's capacitance limits | 978 slew pins, 1 capacitance pin (SS) | 899 slew pins, 29 capacitance pins (SS) |
 | signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.41 m), none on M1, M8, M9 | wires on M2 to M7 (1.41 m), none on M1, M8, M9 |
-| static IR drop | under 3% per rail | 1.13% (7.9 mV) | 1.25% (8.7 mV) |
-| power | no limit; measured on the workload | 134.7 mW | 134.3 mW |
-| DRC, LVS | clean | DRC, LVS and routing passed | DRC, LVS and routing passed |
-| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 24 checks passed | SIGNOFF FAIL, 21 checks passed |
+| static IR drop | under 3% per rail | 1.13% (7.9 mV) | 1.58% (11.1 mV) |
+| power | no limit; measured on the workload | 134.7 mW | 134.4 mW |
+| DRC, LVS | clean | DRC, LVS and routing passed | DRC passed; routing failed (109 router violations, 14 shorts) and LVS failed (the 14 shorts) |
+| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 24 checks passed | SIGNOFF FAIL, 22 checks passed |
 
 ## Layout of the repository
 
