@@ -46,8 +46,8 @@ The detailed route stopped at its limit of 20 passes after 1 h 58 min
 (39.6 GB at peak, 14 threads) with 109 violations, against none after
 eight passes on A0 in run r14. Violations by pass: 53,044, 12,889, 11,520,
 1,927, 1,130, 857, 744, 691, 591, 577, 478, 420, 318, 258, 236, 236, 232,
-232, 211, 112, then 109 at the end. From pass 10 on every violation lay
-within one box at the west edge (x 0 to 20 um, y 100 to 140 um); the last
+232, 211, 112, then 109 at the end. In the report after pass 10 every
+violation lay within one box at the west edge (x 0 to 20 um, y 100 to 140 um); the last
 109 (54 end-of-line keep-outs, 17 shorts, 16 spacings, 16 end-of-line
 spacings, 6 cut spacings and shorts) lie within 6.4 to 13.3 um by 116.5 to
 126.4 um, on 64 nets, beside the west window's ``dec_tdata[26]`` to
