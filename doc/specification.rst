@@ -331,8 +331,10 @@ core_clk    core_clk    937 ps (func), 10 ns (shift)   8 ps hold, 30 ps setup
 ring_clk    ring_clk    10 ns (func and shift)         250 ps
 ==========  ==========  =============================  ================
 
-``core_clk`` may run at any longer period. It may also stop between any two
-edges outside a core reset, and the block goes on where it stopped.
+``core_clk`` may run at any longer period up to 1.6 ``ring_clk`` periods (16 ns
+at the rated ``ring_clk``), at which a response still leaves within its bound.
+It may also stop between any two edges outside a core reset, and the block
+goes on where it stopped.
 ``ring_clk`` must not be slower than 10 ns, because the 31 ``core_clk``
 cycles of the wait after a core reset must last two ``ring_clk`` cycles.
 
