@@ -145,6 +145,7 @@ proc format_corners {values {format %+.1f}} {
 
 # Bank drivers
 set banks {}
+set collection_means [corner_means $flop_pins]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match ICG* $master_name]} {
@@ -182,10 +183,30 @@ foreach inst [$block getInsts] {
       incr port_count
     }
   }
-  if {[llength $sinks] < 4 || 2 * $port_count < [llength $sinks]} {
+  if {[llength $sinks] < 4 || $port_count == 0} {
     continue
   }
-  lappend banks [list $inst $input $input_pin [lmap sink $sinks {get_pins [$sink getName]/CLK}] $port_count]
+  set sink_pins [lmap sink $sinks {get_pins [$sink getName]/CLK}]
+  set lead $port_lead
+  if {2 * $port_count < [llength $sinks]} {
+    # A leaf buffer or clock gate with a few port registers among core flops
+    # moves too, towards the mean, where its flops arrive more than 30 ps
+    # after the mean or 45 ps before it at the slow corner. In run r14 the
+    # tree hung four leaf buffers in A0's west strip (unload's status and
+    # output registers among their flops) on one driver 122 um away, whose
+    # wire put them 113 ps after the mean on the tree's estimate; a single
+    # port register may only move to a leaf within 20 um, and every leaf
+    # there was as late. Sign-off read unload.output_valid's port skew at
+    # 126.9 ps and failed dec_tready's setup and hold on the same registers.
+    set offset [expr {[dict get [corner_means $sink_pins] slow] - [dict get $collection_means slow]}]
+    if {$offset <= 30.0 && $offset >= -45.0} {
+      continue
+    }
+    puts [format "cts_post: leaf %s (%d flops, %d port) at %+.1f ps from the mean moves as a bank" \
+      [$inst getName] [llength $sinks] $port_count $offset]
+    set lead 0.0
+  }
+  lappend banks [list $inst $input $input_pin $sink_pins $port_count $lead]
 }
 
 set edge_delays {slow 8.0 fast 3.0}
@@ -249,6 +270,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   for {set round 0} {$round < 3} {incr round} {
     for {set index 0} {$index < [llength $banks]} {incr index} {
       lassign [lindex $states $index] offsets share options current
+      set lead [lindex $banks $index 5]
       set drift {slow 0.0 fast 0.0}
       for {set other 0} {$other < [llength $banks]} {incr other} {
         if {$other != $index && [llength [lindex $plan $other]] > 0} {
@@ -264,7 +286,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         set estimate [dict map {corner offset} $offsets {
           expr {$offset - [dict get $drift $corner] + (1.0 - $share) * [dict get $shifts $corner]}
         }]
-        set cost [bank_cost $estimate $distance $port_lead $port_lead_limit]
+        set cost [bank_cost $estimate $distance $lead $port_lead_limit]
         if {[list $net $feed] ne $current} {
           set cost [expr {$cost + 3.0}]
         }
@@ -456,13 +478,47 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # 10 ps, 281 by 10 to 20, 237 by 20 to 30 and 243 by more; the delay cells
 # that the global-route stage then added were routed by capped incremental
 # routes in crowded places and cost 826 ps of setup.
+#
+# Shift paths are repaired to the stage's own margin instead. Each runs from
+# a flop's output to the scan input of its neighbour in the chain, which
+# flow/scan_stitch.tcl picks by place, over a wire of a few microns that
+# routing changes little. At the wider margin, 12,379 of the 15,351 delay
+# cells on A0's tree of run r14 ended on a scan input (12,502 of 15,699 on
+# B0's), close to one for each of the 13,114 flops, and in run r15 906 of them
+# filled the 20 x 25 um box beside B0's west window where its detailed route
+# ended with 109 violations. The functional paths are repaired first, with
+# the scan inputs set false for hold, and the shift paths after them.
 set stage_hold_margin $::env(HOLD_SLACK_MARGIN)
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs] == 0} {
+  error "cts_post: no scan input found"
+}
+proc report_scan_hold {title pins} {
+  set counts {0 0 0}
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    foreach index {0 1 2} limit {0.0 10.0 30.0} {
+      if {$slack < $limit} {
+        lset counts $index [expr {[lindex $counts $index] + 1}]
+      }
+    }
+  }
+  puts [format "cts_post: scan inputs (%s): %d pins, hold slack under 0 ps: %d, under 10 ps: %d, under 30 ps: %d" \
+    $title [llength $pins] {*}$counts]
+}
+report_scan_hold "before repair" $scan_inputs
+set_false_path -hold -to $scan_inputs
 set ::env(HOLD_SLACK_MARGIN) $::env(SUNGREBE_CTS_HOLD_MARGIN)
 repair_timing_helper
 # Delay-cell chains where the repair stops short (the ring clock's paths)
 source flow/hold_chains.tcl
 hold_chains cts_post $::env(SUNGREBE_CTS_HOLD_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $stage_hold_margin
+unset_path_exceptions -hold -to $scan_inputs
+report_scan_hold "after the functional repair" $scan_inputs
+log_cmd repair_timing -hold -hold_margin $stage_hold_margin -skip_last_gasp -verbose
+hold_chains cts_post_shift $stage_hold_margin
+report_scan_hold "after repair" $scan_inputs
 
 # Legalization with the reach of dpl_reach.tcl
 if {[catch {detailed_placement} message]} {
