@@ -604,3 +604,39 @@ working build at the same commit.
      - 103,461
      - 13,850.4
      - ``019-b0-route-with-mended-rtl.rst``
+   * - r16
+     - ``1e301b0``
+     - a0
+     - rebuild from synthesis (RTL of ``f117908``, 82,571 cells), shift paths repaired to 10 ps at the tree stage; placement, tree (placement parasitics), global route (global-route parasitics, no repair; 699 s of routing)
+     - -159.0 / -8.4 / -323.4
+     - -2,603.8 / -236.0 / -76,287.7
+     - - / -27.7 / -90.5
+     - 0
+     -
+     - 95,803
+     - 13,063.7
+     - ``020-tree-hold-margins-and-both-rebuilt.rst``
+   * - r16
+     - ``1e301b0``
+     - b0
+     - the same as A0's row; placement, tree, global route (176 s of routing)
+     - -147.2 / -47.8 / -129.6
+     - -988.5 / -849.3 / -44,591.4
+     - - / +5.9 / -40.5
+     - 0
+     -
+     - 97,076
+     - 13,184.7
+     - ``020-tree-hold-margins-and-both-rebuilt.rst``
+   * - r16
+     - ``1e301b0``
+     - b0
+     - detailed route (18 passes, 49 min, 38.5 GB, 2 violations at the lower tier's south edge), ECO (64 min; its route of every net ended with none), threshold-voltage round and final stage under make, sign-off in full: SIGNOFF FAIL, 22 checks passed; failed: routing, lvs, slack, electrical, where r15's pending rows no longer matched; clocks open
+     - -46.4 (SS)
+     - -146.8
+     - +4.7
+     -
+     - 0
+     - 97,573
+     - 13,267.6
+     - ``020-tree-hold-margins-and-both-rebuilt.rst``

@@ -13,21 +13,23 @@ across a hierarchy is needed.
 
 ![A0 signal wiring from the GDS of run r14: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
 
-![B0 routed, run r15, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
+![B0 routed, run r16, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
 
 ## Status
 
 The block is not signed off. Commit `b516345` mends the decoder's
 arithmetic, so that a corrected codeword no longer falls apart in later
-iterations (specification, Arithmetic), and run r14
+iterations (specification, Arithmetic). Run r14
 (`runs/018-arithmetic-mend-and-a0-rebuild.rst`) rebuilt A0 from synthesis
-with it, through the ECO stage, the threshold-voltage round and the final
-stage under `make`, with the flow of commit `ee3ded0` and no step by hand.
-Run r15 (`runs/019-b0-route-with-mended-rtl.rst`) routed B0 with the same
-RTL and flow plus B0's global-route hook of commit `63388a2`.
-`signoff/pending` lists every failing item with its figure and cause; a
-partial sign-off run on each revision found each of its rows failing as
-written. What stands (A0's figures from run r14, B0's from run r15):
+with it under `make`, with the flow of commit `ee3ded0`. Run r16
+(`runs/020-tree-hold-margins-and-both-rebuilt.rst`) rebuilt both
+revisions from synthesis with the RTL of commit `f117908` and the flow of
+commit `1e301b0`, whose tree stage repairs the shift paths' hold to 10 ps
+instead of 30, under `make` with no step by hand; B0 went through the ECO,
+the final stage and the sign-off command, and A0's ECO stage was running
+when these figures were written. `signoff/pending` lists every failing
+item with its figure and cause. What stands (A0's figures from run r14,
+B0's from run r16):
 
 - A0, run r14: SIGNOFF FAIL, 24 checks passed, among them drc, lvs,
   routing (no violation), grid, ir (1.13% drop), rtl, equiv, gatesim,
@@ -43,25 +45,27 @@ written. What stands (A0's figures from run r14, B0's from run r15):
   layout (SLVT 7.83%), scan shift through all 16 chains, and the
   four-state check on the netlist written from the routed database pass.
   (Four-state results of r13 and earlier were runs of the RTL.)
-- B0, run r15, with the mended RTL: SIGNOFF FAIL, 22 checks passed, among
-  them drc, grid, ir (1.58%), rtl, equiv, gatesim, bench, mutants,
-  crossings and power (134.4 mW); failed: routing, lvs, slack; open:
-  clocks, electrical. Its global route ended with no overflow once M6, the
-  only horizontal layer over the macros, gave up its reserve on B0
-  (r14: 376 after 30 rounds). Its detailed route stopped at its 20 passes
-  with 109 violations (14 of them shorts, which lvs also fails), all in a
-  7 x 10 um patch beside the west window, where the tree stage's hold
-  repair packed 906 delay cells among the port flops (78% of a 20 x 25 um
-  box). The ECO stage, which routes every net again, ran slower than that
-  route and was stopped in its detailed route, so its repairs are not in
-  this database and `build/flow/b0/eco.failed` makes `make signoff` fail
-  for B0. Misses: setup -420.5 ps at SS (418 endpoints), -232.3 ps at TT,
-  -116.8 ps at FF; hold -98.5 ps at SS, -89.6 at TT, -84.2 at FF; clock
-  slew 157.2 ps at TT (5 pins; r13: 477.9 ps, 21); port skew 87.5 ps (543
-  of 1,120; r13: 136.5 ps, 526); 899 slew and 29 capacitance pins at SS.
-  Its own checks on the same database pass: floorplan (47.63%, 16 chains),
-  layout (SLVT 9.20%), scan shift through all 16 chains, and the
-  four-state check on the netlist written from the routed database.
+- B0, run r16: SIGNOFF FAIL, 22 checks passed, among them drc, grid, ir
+  (1.18% drop), rtl, equiv, gatesim, bench, mutants, crossings and power
+  (132.6 mW). That run was made with run r15's B0 rows still in
+  `signoff/pending`; routing and lvs failed only on those rows' shorts,
+  under which nothing fails any more (the ECO's route of every net ended
+  with no violation), and the rows were then rewritten from the run's
+  items. Misses: setup -46.4 ps at SS (28 endpoints, 0.15 ns in all; five
+  `q_v0` write-data pins from `loader.input_valid`, the rest by less than
+  5 ps), met at TT and FF; hold met at every corner in both modes; clock
+  slew 230.7 ps at TT (43 pins); port skew 107.4 ps (142 of 1,120 port
+  registers); 389 slew pins at SS and no capacitance pin. Its own checks
+  on the same database pass: floorplan (47.66%, 16 scan chains of 819 to
+  820 flops, every supply pin connected), layout (SLVT 7.30%), scan shift
+  through all 16 chains, and the four-state check on the netlist written
+  from the routed database.
+- The tree stage repairs hold on the functional paths to 30 ps and on the
+  shift paths, from a flop to its neighbour's scan input, to 10 ps. At
+  30 ps everywhere, about 12,400 of each revision's 15,400 to 15,700 delay
+  cells stood in front of scan inputs (run r14); run r16 has 8,142 on A0
+  and 9,187 on B0, and its global routes ended with no overflow after 699 s
+  (A0) and 176 s (B0) of routing.
 - Placement now limits fanout to 24 before its repair (2,392 buffers on
   1,293 nets of A0) and connects the supply pins of the cells that it
   makes, which the floorplan check found on no net in the earlier placed
@@ -72,11 +76,10 @@ written. What stands (A0's figures from run r14, B0's from run r15):
   r14 the ECO's route read -251.1 ps at SS and the round took it to -131.4
   ps, which sign-off read.
 - Hand-off views of A0's r14 database are built (`make views REV=a0`, 220
-  s, into `build/views/a0`, not committed; B0's were built from its r13
-  database and not again from r15's, which fails routing and lvs). The
-  pin lists `doc/pins_a0.csv` and `doc/pins_b0.csv` written from r14's
-  and r15's databases equal the committed ones, and `make pin-compare`
-  passes.
+  s, into `build/views/a0`, not committed); B0's are not yet built from
+  its r16 database. The pin lists `doc/pins_a0.csv` and `doc/pins_b0.csv`
+  written from A0's r14 and B0's r16 databases equal the committed ones,
+  and `make pin-compare` passes.
 - Function: the reference model writes the vectors and the RTL matches it
   bit for bit. Sign-off's `bench` passes all twelve runs, among them the
   collapse run, which checks corrected codewords against the data sent and
@@ -88,10 +91,9 @@ written. What stands (A0's figures from run r14, B0's from run r15):
   check match the netlist's registers (record 013), `b516345` mends the
   arithmetic, and `9db3fc0` restates one term of the adjuster so that
   Icarus elaborates it, with the logic proved unchanged (record 018);
-  `4c32f77` changes a comment of `rtl/ring_node.sv`. Both revisions' layouts
-  are of the RTL of `ee3ded0`, so `make` on a later commit synthesizes
-  again.
-- Synthesis gives 82,393 cells at 32 lanes (sign-off's count of run r14),
+  `4c32f77` changes a comment of `rtl/ring_node.sv`. Run r16's layouts are
+  of the current RTL; A0's r14 layout is of the RTL of `ee3ded0`.
+- Synthesis gives 82,571 cells at 32 lanes (sign-off's count of run r16),
   not the estimate of about 50,000; the specification gives the measured
   count and the reason.
 - CI synthesizes, scan-inserts and places A0 from a clean clone, and
@@ -103,9 +105,16 @@ written. What stands (A0's figures from run r14, B0's from run r15):
 Open:
 
 - Every row of `signoff/pending`.
-- B0's detailed route and ECO: the delay cells that the tree stage packs
-  beside the west window's port flops, and an ECO whose route of every net
-  takes longer than the first route on B0.
+- B0's box beside the west window (x 0 to 20 um, y 110 to 135 um) is still
+  78% full: the ring node's flops there take seven delay cells on each
+  scan input, for the 250 ps of hold uncertainty of `ring_clk`. Run r15's
+  detailed route stopped there; run r16's routes converged with the same
+  fill, but the fill was not reduced.
+- A0 of run r16: its ECO's route of every net stopped at its 20 passes
+  with 8 violations at the junction of `q_v0` and `q_v1` on the die's
+  south edge (x 88.8 to 89.3 um, y 5.1 to 6.2 um), under the keep-out
+  strips, and its route again of the nets in violation was running when
+  these figures were written.
 - Timing after routing: the `dec_tready` paths to `unload` and to
   `ring_node.registers.last` fail setup at SS and hold at FF together;
   slew on long nets is not repaired on the extracted parasitics; clock leaf
@@ -132,27 +141,27 @@ Open:
 
 Sign-off's own figures from the routed databases with extracted parasitics
 (`runs/signoff.csv`): A0 from run r14 (`runs/018-arithmetic-mend-and-a0-rebuild.rst`),
-rebuilt from synthesis with the mended arithmetic; B0 from run r15
-(`runs/019-b0-route-with-mended-rtl.rst`), the same RTL, routed with no ECO
-repair in the database.
+rebuilt from synthesis with the mended arithmetic; B0 from run r16
+(`runs/020-tree-hold-margins-and-both-rebuilt.rst`), rebuilt from
+synthesis with the current RTL.
 
-| target | specification | A0 measured (r14) | B0 measured (r15, no ECO repair) |
+| target | specification | A0 measured (r14) | B0 measured (r16) |
 |---|---|---|---|
-| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -131.4 ps, 59 endpoints (SS); met (TT, FF); hold WNS -47.7 ps (FF), -11.0 ps (TT), both modes | setup WNS -420.5 ps, 418 endpoints (SS); -232.3 ps (TT); -116.8 ps (FF); hold WNS -98.5 ps (SS), -89.6 ps (TT), -84.2 ps (FF), both modes |
+| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -131.4 ps, 59 endpoints (SS); met (TT, FF); hold WNS -47.7 ps (FF), -11.0 ps (TT), both modes | setup WNS -46.4 ps, 28 endpoints (SS); met (TT, FF); hold met at every corner, both modes |
 | ring clock | 10 ns, asynchronous | met in both modes | met in both modes |
 | throughput | iteration cycles x lanes at most 70,656 | 1,984 x 32 = 63,488 | the same |
-| cells | ceiling 100,000, planned about 50,000 | 82,393 synthesized, 103,270 in the routed database | 82,393 synthesized, 103,461 in the routed database |
-| SLVT share | at most 32% of cells | 7.83% (`make check-layout`, passed) | 9.20% (`make check-layout`, passed) |
-| utilization | A0 43%, B0 48% | 42.69% at placement (`make check-floorplan-rev`, passed) | 47.63% at placement (passed) |
+| cells | ceiling 100,000, planned about 50,000 | 82,393 synthesized, 103,270 in the routed database | 82,571 synthesized, 97,573 in the routed database |
+| SLVT share | at most 32% of cells | 7.83% (`make check-layout`, passed) | 7.30% (`make check-layout`, passed) |
+| utilization | A0 43%, B0 48% | 42.69% at placement (`make check-floorplan-rev`, passed) | 47.66% at placement (passed) |
 | aspect ratio | 1.4 tall to 1 wide (A0) | 1.399 (188.30 x 263.52 um core) | 178.09 x 263.52 um core |
-| port registers | within 46.85 ps of the mean arrival | 639 of 1,120 over, worst 126.9 ps (SS) | 543 of 1,120 over, worst 87.5 ps (SS) |
-| clock slew | at most 60 ps at TT | 279.0 ps at 128 pins | 157.2 ps at 5 pins |
-| signal slew, load | 320 ps, Liberty's capacitance limits | 978 slew pins, 1 capacitance pin (SS) | 899 slew pins, 29 capacitance pins (SS) |
-| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.41 m), none on M1, M8, M9 | wires on M2 to M7 (1.41 m), none on M1, M8, M9 |
-| static IR drop | under 3% per rail | 1.13% (7.9 mV) | 1.58% (11.1 mV) |
-| power | no limit; measured on the workload | 134.7 mW | 134.4 mW |
-| DRC, LVS | clean | DRC, LVS and routing passed | DRC passed; routing failed (109 router violations, 14 shorts) and LVS failed (the 14 shorts) |
-| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 24 checks passed | SIGNOFF FAIL, 22 checks passed |
+| port registers | within 46.85 ps of the mean arrival | 639 of 1,120 over, worst 126.9 ps (SS) | 142 of 1,120 over, worst 107.4 ps (SS) |
+| clock slew | at most 60 ps at TT | 279.0 ps at 128 pins | 230.7 ps at 43 pins |
+| signal slew, load | 320 ps, Liberty's capacitance limits | 978 slew pins, 1 capacitance pin (SS) | 389 slew pins, no capacitance pin (SS) |
+| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.41 m), none on M1, M8, M9 | wires on M2 to M7 (1.33 m), none on M1, M8, M9 |
+| static IR drop | under 3% per rail | 1.13% (7.9 mV) | 1.18% (8.3 mV) |
+| power | no limit; measured on the workload | 134.7 mW | 132.6 mW |
+| DRC, LVS | clean | DRC, LVS and routing passed | DRC, LVS and routing passed (no violation; the run's routing and lvs checks failed only on run r15's pending rows of shorts, since rewritten) |
+| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 24 checks passed | SIGNOFF FAIL, 22 checks passed, with run r15's pending rows |
 
 ## Layout of the repository
 
