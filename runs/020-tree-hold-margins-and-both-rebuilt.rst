@@ -4,7 +4,8 @@ Shift-path hold at the tree stage, and both revisions rebuilt
 Run r16 rebuilds both revisions from synthesis with the RTL of commit
 ``f117908`` (the mended arithmetic, with ``9db3fc0``'s restated adjuster
 term and ``4c32f77``'s comment) and the flow of commit ``1e301b0``, under
-``make``, one stage at a time, with no step by hand: synthesis once,
+``make``, one stage at a time, with one step by hand (A0's ECO was
+stopped in its second route, below): synthesis once,
 placement, tree and global route of both revisions side by side, then B0's
 detailed route, ECO, threshold-voltage round, final stage and sign-off,
 then A0's. Synthesis gave 82,571 cells (82,393 for the RTL of
@@ -157,5 +158,95 @@ only, all at the junction of ``q_v0`` and ``q_v1`` on the die's south edge
 (x 88.8 to 89.3 um, y 5.1 to 6.2 um): M2 and M3 spacings of
 ``q_v1_read_data`` nets against the strips and the supply rails, and two
 M4 shorts to the rails. The stage's second route of the nets named in
-those violations read 16 violations after its first passes and was still
-running when this record was written.
+those violations read 17, 16, 16, 16, 16 and 16 violations after its
+first six passes; it was stopped by hand in its seventh pass, 6,035 s into
+the stage, because at about two minutes a pass its last passes would have
+ended after the time this session had left for A0's final stage and
+sign-off, most likely above the input's one violation, which fails the
+stage. The flow's failure path then passed the routed database on
+unchanged and wrote ``build/flow/a0/eco.failed``, so the ECO's repairs
+are not in A0's database of this run and ``make signoff`` fails for A0.
+
+The threshold-voltage round read the routed database's extraction and
+swapped 2,860 cells with no cell moved (324 s)::
+
+    5_5_eco_vt before  slow  setup WNS   -384.6 ps, 2127 failing endpoints
+    5_5_eco_vt swapped slow  setup WNS   -313.9 ps, 292 failing endpoints
+    5_5_eco_vt swapped fast  hold  WNS    -57.3 ps, 45 failing endpoints
+
+The final stage took 363 s.
+
+Sign-off (1,439 s, 8 jobs, ``--record``) ran with run r14's A0 rows in
+``signoff/pending``: SIGNOFF FAIL, 23 checks passed (drc, lvs, grid, ir,
+rtl, equiv, gatesim, bench, mutants, crossings and power among them);
+failed: routing, slack, electrical; open: clocks. The A0 rows were then
+written from this run's items.
+
+====================  ==========================  ==========================
+sign-off item (A0)    r13 / r14                   r16 (no ECO repair)
+====================  ==========================  ==========================
+setup func SS         -258.5 / -131.4 ps          -313.9 ps (298)
+setup func TT / FF    met / met (r14)             -89.0 ps (39) / met
+hold func FF          -47.7 ps (r14)              -59.5 ps (41)
+routing, lvs          passed                      1 M3 spacing; lvs passed
+clock slew TT         364.1 / 279.0 ps            360.0 ps (78)
+port skew SS          100.8 ps (33) / 126.9 (639) 136.1 ps (193)
+port skew TT / FF     100.5 / 98.5 ps (r13)       137.8 / 138.0 ps (14, 14)
+slew SS               1,140 / 978 pins            869 pins
+capacitance SS        2 / 1 pins                  none
+ir drop               1.13% (r14)                 1.32% (9.3 mV)
+power                 134.7 mW (r14)              132.9 mW
+SLVT share            7.83% (r14)                 9.59%
+wire                  1.41 m (r14)                1.35 m
+====================  ==========================  ==========================
+
+The worst setup paths run from ``core.lane_control[5]`` to the lanes'
+``new_magnitude`` and ``q_read`` registers, and the worst hold path from
+``sr_tvalid`` to ``loader.state``: the paths that the ECO repairs. The
+port-skew check's worst register is now ``write_data_pass.out_valid``
+(757.5 ps against a mean of 621.4 ps at SS), which is also the worst
+clock-slew pin of A0 and B0's worst fast-corner port-skew register; it
+was not traced in this run. Of the registers that record 019 traced,
+``unload.output_valid`` and ``ring_node.registers.last[3]`` are clocked at
+573.9 and 573.7 ps at SS, 47.5 and 47.7 ps before the mean (r14: 126.9 ps
+after it for ``unload.output_valid``), and ``unload.status_pending`` at
+718.1 ps, still 96.7 ps after it. A0's own checks on the final database
+pass: floorplan (42.70%, 16 chains of 819 to 820 flops, 182,068 supply
+pins), layout (SLVT 9.59% of 95,803 cells), scan shift and the four-state
+check of its netlist. The pin list written from the final database equals
+``doc/pins_a0.csv``, and ``make pin-compare`` passes.
+
+Against the figures stated before the mend
+------------------------------------------
+
+B0's rows are back past their values of run r13 at their cause: setup
+-46.4 ps at SS against -405.5, met at TT and FF, hold met at every corner,
+the output setup met, and routing and LVS clean. A0's port skew is not:
+136.1 ps at SS against 100.8, with 193 registers over against 33, on a
+database that lacks the ECO; the bank move of commit ``1e301b0`` brought
+two of the traced registers to just outside the window on the early side
+and left ``unload.status_pending`` late, and the worst register now is the
+pass-through's output valid.
+
+Pending rows
+------------
+
+With both revisions' rows of ``signoff/pending`` rewritten from the full
+runs, a partial run on each (``--only slack,clocks,electrical,routing,lvs``,
+side by side at 8 and 6 jobs, 759 and 761 s) found every miss under a row
+and no row without a miss: B0 passed routing and lvs with slack, clocks and
+electrical open; A0 passed lvs with routing, slack, clocks and electrical
+open. Hand-off views of both final databases were then built (``make views``,
+169 s for B0 and 172 s for A0, into ``build/views/REV``).
+
+Next
+----
+
+- A0's ECO route at the ``q_v0`` and ``q_v1`` junction on the south edge,
+  under the keep-out strips: route it without the M1 and M2 strips (the
+  router's misses there were M3 spacings), or mend the last violations by
+  a scripted reroute of every net near them on the ECO's failed database,
+  then A0's ECO, round, final stage and sign-off again.
+- ``write_data_pass.out_valid``'s clock branch (A0 and B0).
+- A0's hand-off views are of the database without the ECO and are to be
+  built again once A0's ECO completes.

@@ -640,3 +640,15 @@ working build at the same commit.
      - 97,573
      - 13,267.6
      - ``020-tree-hold-margins-and-both-rebuilt.rst``
+   * - r16
+     - ``1e301b0``
+     - a0
+     - detailed route (18 passes, 47 min, 1 violation at the lower tier's south edge), ECO stopped by hand in its second route after its route of every net ended with 8 violations (routed database passed on), threshold-voltage round and final stage under make, sign-off in full: SIGNOFF FAIL, 23 checks passed; failed: routing, slack, electrical; clocks open
+     - -313.9 (SS)
+     - -17,400
+     - -59.7 (SS)
+     -
+     - 1
+     - 95,803
+     - 13,063.7
+     - ``020-tree-hold-margins-and-both-rebuilt.rst``

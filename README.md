@@ -9,77 +9,81 @@ single-port SRAM macros, delivered as revision A0 and as revision B0, which
 cedes a strip along the east edge. The block is one flat level, so no timing
 across a hierarchy is needed.
 
-![A0 routed, run r14: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
+![A0 routed, run r16: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
 
-![A0 signal wiring from the GDS of run r14: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
+![A0 signal wiring from the GDS of run r16: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
 
 ![B0 routed, run r16, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
 
 ## Status
 
-The block is not signed off. Commit `b516345` mends the decoder's
-arithmetic, so that a corrected codeword no longer falls apart in later
-iterations (specification, Arithmetic). Run r14
-(`runs/018-arithmetic-mend-and-a0-rebuild.rst`) rebuilt A0 from synthesis
-with it under `make`, with the flow of commit `ee3ded0`. Run r16
-(`runs/020-tree-hold-margins-and-both-rebuilt.rst`) rebuilt both
-revisions from synthesis with the RTL of commit `f117908` and the flow of
-commit `1e301b0`, whose tree stage repairs the shift paths' hold to 10 ps
-instead of 30, under `make` with no step by hand; B0 went through the ECO,
-the final stage and the sign-off command, and A0's ECO stage was running
-when these figures were written. `signoff/pending` lists every failing
-item with its figure and cause. What stands (A0's figures from run r14,
-B0's from run r16):
+The block is not signed off. Run r16
+(`runs/020-tree-hold-margins-and-both-rebuilt.rst`) rebuilt both revisions
+from synthesis with the RTL of commit `f117908` (the mended decoder
+arithmetic of `b516345`; specification, Arithmetic) and the flow of commit
+`1e301b0`, through detailed route, the ECO, the threshold-voltage round,
+the final stage and the sign-off command under `make`, one stage at a time
+and with no step by hand but one: A0's ECO was stopped in its second
+route. `signoff/pending` lists every open item with its
+figure and cause; a partial sign-off run on each revision with those rows
+(slack, clocks, electrical, routing and lvs) found every miss under a row
+and no row without a miss: lvs passed on both and routing on B0, and the
+other items were open. What stands:
 
-- A0, run r14: SIGNOFF FAIL, 24 checks passed, among them drc, lvs,
-  routing (no violation), grid, ir (1.13% drop), rtl, equiv, gatesim,
-  bench, mutants, crossings and power (134.7 mW); failed: slack; open (each
-  miss listed in `signoff/pending`): clocks, electrical. Misses: setup
-  -131.4 ps at SS (59 endpoints, 2.83 ns in all; r13: -258.5 ps, 397, 17.3
-  ns), met at TT and FF; hold -47.7 ps at FF (16 endpoints, all but two from
-  `dec_tready`) and -11.0 ps at TT (2), both modes; clock slew 279.0 ps at
-  TT (128 pins; r13: 364.1 ps, 335); port skew 126.9 ps (639 of 1,120 port
-  registers; r13: 100.8 ps, 33); 978 slew pins and 1 capacitance pin at SS
-  (r13: 1,140 and 2). Its own checks on the same database: floorplan
-  (42.69%, 16 scan chains of 819 to 820 flops, every supply pin connected)
-  layout (SLVT 7.83%), scan shift through all 16 chains, and the
-  four-state check on the netlist written from the routed database pass.
-  (Four-state results of r13 and earlier were runs of the RTL.)
-- B0, run r16: SIGNOFF FAIL, 22 checks passed, among them drc, grid, ir
-  (1.18% drop), rtl, equiv, gatesim, bench, mutants, crossings and power
-  (132.6 mW). That run was made with run r15's B0 rows still in
-  `signoff/pending`; routing and lvs failed only on those rows' shorts,
-  under which nothing fails any more (the ECO's route of every net ended
-  with no violation), and the rows were then rewritten from the run's
-  items. Misses: setup -46.4 ps at SS (28 endpoints, 0.15 ns in all; five
-  `q_v0` write-data pins from `loader.input_valid`, the rest by less than
-  5 ps), met at TT and FF; hold met at every corner in both modes; clock
-  slew 230.7 ps at TT (43 pins); port skew 107.4 ps (142 of 1,120 port
-  registers); 389 slew pins at SS and no capacitance pin. Its own checks
-  on the same database pass: floorplan (47.66%, 16 scan chains of 819 to
-  820 flops, every supply pin connected), layout (SLVT 7.30%), scan shift
-  through all 16 chains, and the four-state check on the netlist written
-  from the routed database.
+- A0, run r16: SIGNOFF FAIL, 23 checks passed, among them drc, lvs, grid,
+  ir, rtl, equiv, gatesim, bench, mutants, crossings and power; failed:
+  routing, slack, electrical; open: clocks. Its ECO's route of every net
+  stopped at its 20 passes with 8 violations at the junction of `q_v0` and
+  `q_v1` on the die's south edge, and the stage's second route of the nets
+  in violation was stopped by hand, so the flow passed the routed database
+  on without the ECO's repairs and `build/flow/a0/eco.failed` makes `make
+  signoff` fail for A0; the threshold-voltage round alone took setup from
+  -384.6 to -313.9 ps. Misses: setup -313.9 ps at SS (298 endpoints, the
+  lane registers from `lane_control[5]`), -89.0 ps at TT, met at FF; hold
+  -59.7 ps at every corner (`sr_tvalid` to `loader.state`), both modes;
+  the detailed route's one violation, an M3 spacing at `q_v1`'s south edge
+  that the ECO's keep-out strips exist for; clock slew 360.0 ps at TT (78
+  pins); port skew 136.1 ps (193 of 1,120 port registers; run r14: 126.9
+  ps, 639); 869 slew pins at SS and no capacitance pin. Run r14's A0
+  database, built with the flow of `ee3ded0` and the RTL of that commit,
+  was routed clean and read setup -131.4 ps at SS and hold -47.7 ps at FF
+  (record 018). A0's own checks on r16's database pass: floorplan, layout,
+  scan shift and the four-state check of its netlist.
+- B0, run r16: the full sign-off run, made before B0's rows of
+  `signoff/pending` were rewritten, gave SIGNOFF FAIL with 22 checks passed,
+  among them drc, grid, ir (1.18% drop), rtl, equiv, gatesim, bench,
+  mutants, crossings and power (132.6 mW); routing and lvs failed only on
+  run r15's rows of shorts, under which nothing fails any more: the
+  detailed route ended with two violations at the lower tier's south edge
+  and the ECO's route of every net with none. Misses: setup -46.4 ps at SS
+  (28 endpoints, 0.15 ns in all; five `q_v0` write-data pins from
+  `loader.input_valid`, the rest by less than 5 ps), met at TT and FF; hold
+  met at every corner in both modes; clock slew 230.7 ps at TT (43 pins);
+  port skew 107.4 ps (142 of 1,120 port registers); 389 slew pins at SS
+  and no capacitance pin. Its own checks on the same database pass:
+  floorplan (47.66%, 16 scan chains of 819 to 820 flops, every supply pin
+  connected), layout (SLVT 7.30%), scan shift through all 16 chains, and
+  the four-state check on the netlist written from the routed database.
 - The tree stage repairs hold on the functional paths to 30 ps and on the
   shift paths, from a flop to its neighbour's scan input, to 10 ps. At
   30 ps everywhere, about 12,400 of each revision's 15,400 to 15,700 delay
   cells stood in front of scan inputs (run r14); run r16 has 8,142 on A0
-  and 9,187 on B0, and its global routes ended with no overflow after 699 s
+  and 9,187 on B0, and its global routes ended with no overflow in 699 s
   (A0) and 176 s (B0) of routing.
-- Placement now limits fanout to 24 before its repair (2,392 buffers on
-  1,293 nets of A0) and connects the supply pins of the cells that it
-  makes, which the floorplan check found on no net in the earlier placed
-  databases (9,229 cells).
+- Placement limits fanout to 24 before its repair and connects the supply
+  pins of the cells that it makes.
 - The ECO stage repairs setup and hold on the extracted parasitics and then
-  slew on the placement estimate, and the threshold-voltage round swaps
-  flavours on the ECO's extracted route with no cell moved: on A0 of run
-  r14 the ECO's route read -251.1 ps at SS and the round took it to -131.4
-  ps, which sign-off read.
-- Hand-off views of A0's r14 database are built (`make views REV=a0`, 220
-  s, into `build/views/a0`, not committed); B0's are not yet built from
-  its r16 database. The pin lists `doc/pins_a0.csv` and `doc/pins_b0.csv`
-  written from A0's r14 and B0's r16 databases equal the committed ones,
-  and `make pin-compare` passes.
+  slew on the placement estimate, legalizes with the unchanged cells
+  locked and routes every signal net again from its guides; the
+  threshold-voltage round then swaps flavours on the ECO's extracted route
+  with no cell moved. On B0 of run r16 the routed database read -192.3 ps
+  at SS, the ECO's route -86.5 ps and the round -46.4 ps, which sign-off
+  read.
+- Hand-off views of both revisions' r16 databases are built (`make views
+  REV=a0` and `REV=b0`, about three minutes each, into `build/views/REV`,
+  not committed); A0's are of the database without the ECO's repairs. The
+  pin lists `doc/pins_a0.csv` and `doc/pins_b0.csv` written from r16's
+  databases equal the committed ones, and `make pin-compare` passes.
 - Function: the reference model writes the vectors and the RTL matches it
   bit for bit. Sign-off's `bench` passes all twelve runs, among them the
   collapse run, which checks corrected codewords against the data sent and
@@ -90,9 +94,8 @@ B0's from run r16):
   registers the lane controls per group, two changes let sign-off's rtl
   check match the netlist's registers (record 013), `b516345` mends the
   arithmetic, and `9db3fc0` restates one term of the adjuster so that
-  Icarus elaborates it, with the logic proved unchanged (record 018);
-  `4c32f77` changes a comment of `rtl/ring_node.sv`. Run r16's layouts are
-  of the current RTL; A0's r14 layout is of the RTL of `ee3ded0`.
+  Icarus elaborates it, with the logic proved unchanged (record 018). Both
+  revisions' layouts of run r16 are of the current RTL.
 - Synthesis gives 82,571 cells at 32 lanes (sign-off's count of run r16),
   not the estimate of about 50,000; the specification gives the measured
   count and the reason.
@@ -105,30 +108,26 @@ B0's from run r16):
 Open:
 
 - Every row of `signoff/pending`.
+- A0's ECO route: at the junction of `q_v0` and `q_v1` on the south edge
+  (x 88.8 to 89.3 um, y 5.1 to 6.2 um) it ended its 20 passes with
+  violations of `q_v1_read_data` nets against the keep-out strips and the
+  supply rails, and routing only those nets again made 16 of them.
+- Timing after routing: slew on long nets is not repaired on the
+  extracted parasitics; clock leaf nets are routed on M2 and M3, where the
+  tree assumed M5, because the global router gives the clock layers to
+  non-leaf nets only; `write_data_pass.out_valid` is the worst port-skew
+  and clock-slew register of A0 and the worst fast-corner one of B0, and
+  was not traced.
 - B0's box beside the west window (x 0 to 20 um, y 110 to 135 um) is still
   78% full: the ring node's flops there take seven delay cells on each
-  scan input, for the 250 ps of hold uncertainty of `ring_clk`. Run r15's
-  detailed route stopped there; run r16's routes converged with the same
-  fill, but the fill was not reduced.
-- A0 of run r16: its ECO's route of every net stopped at its 20 passes
-  with 8 violations at the junction of `q_v0` and `q_v1` on the die's
-  south edge (x 88.8 to 89.3 um, y 5.1 to 6.2 um), under the keep-out
-  strips, and its route again of the nets in violation was running when
-  these figures were written.
-- Timing after routing: the `dec_tready` paths to `unload` and to
-  `ring_node.registers.last` fail setup at SS and hold at FF together;
-  slew on long nets is not repaired on the extracted parasitics; clock leaf
-  nets are routed on M2 and M3, where the tree assumed M5, because the
-  global router gives the clock layers to non-leaf nets only. Read from
-  r14's sign-off reports, A0's `dec_tready` misses and its worst port-skew
-  register share one cause: the unload bank's and `registers.last`'s leaf
-  buffers hang on a nine-load clock net whose wire puts about 114 ps in
-  front of each of them, so those registers are clocked about 150 ps after
-  the mean at FF (record 019).
-- A clean `make signoff` of both revisions within one session: a detailed
-  route or an ECO of either revision takes 40 to 44 GB and about an hour at
-  fourteen threads, so none run side by side on this machine, and one
-  revision's route, ECO and sign-off take about three hours.
+  scan input and more on their data inputs, for the 250 ps of hold
+  uncertainty of `ring_clk`. Run r15's detailed route stopped there with
+  109 violations; run r16's routes converged with the same fill, so the
+  fill is no longer known to stop a route, but it was not reduced.
+- A clean `make signoff` of both revisions in one session: a detailed
+  route or an ECO of either revision takes 38 to 41 GB at fourteen
+  threads, so they run one after another, and run r16 took 6 h 18 min
+  from synthesis to A0's sign-off run, with A0's ECO stopped.
 - Release 1.0 is not made: it needs that clean run.
 - A weakness of the arithmetic: the six-bit APP cannot hold a strong channel
   value and three messages, so a codeword that is right but has not yet
@@ -139,29 +138,29 @@ Open:
 
 ## Targets and results
 
-Sign-off's own figures from the routed databases with extracted parasitics
-(`runs/signoff.csv`): A0 from run r14 (`runs/018-arithmetic-mend-and-a0-rebuild.rst`),
-rebuilt from synthesis with the mended arithmetic; B0 from run r16
-(`runs/020-tree-hold-margins-and-both-rebuilt.rst`), rebuilt from
-synthesis with the current RTL.
+Sign-off's own figures from the routed databases of run r16
+(`runs/020-tree-hold-margins-and-both-rebuilt.rst`) with extracted
+parasitics (`runs/signoff.csv`), both rebuilt from synthesis with the
+current RTL and the flow of commit `1e301b0`. A0's database has no ECO
+repair, because its ECO's route was stopped with violations left.
 
-| target | specification | A0 measured (r14) | B0 measured (r16) |
+| target | specification | A0 measured (r16, no ECO repair) | B0 measured (r16) |
 |---|---|---|---|
-| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -131.4 ps, 59 endpoints (SS); met (TT, FF); hold WNS -47.7 ps (FF), -11.0 ps (TT), both modes | setup WNS -46.4 ps, 28 endpoints (SS); met (TT, FF); hold met at every corner, both modes |
+| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -313.9 ps, 298 endpoints (SS); -89.0 ps (TT); met (FF); hold WNS -59.7 ps (SS), -59.2 ps (TT), -59.5 ps (FF), both modes | setup WNS -46.4 ps, 28 endpoints (SS); met (TT, FF); hold met at every corner, both modes |
 | ring clock | 10 ns, asynchronous | met in both modes | met in both modes |
 | throughput | iteration cycles x lanes at most 70,656 | 1,984 x 32 = 63,488 | the same |
-| cells | ceiling 100,000, planned about 50,000 | 82,393 synthesized, 103,270 in the routed database | 82,571 synthesized, 97,573 in the routed database |
-| SLVT share | at most 32% of cells | 7.83% (`make check-layout`, passed) | 7.30% (`make check-layout`, passed) |
-| utilization | A0 43%, B0 48% | 42.69% at placement (`make check-floorplan-rev`, passed) | 47.66% at placement (passed) |
+| cells | ceiling 100,000, planned about 50,000 | 82,571 synthesized, 95,803 in the routed database | 82,571 synthesized, 97,573 in the routed database |
+| SLVT share | at most 32% of cells | 9.59% (`make check-layout`, passed) | 7.30% (`make check-layout`, passed) |
+| utilization | A0 43%, B0 48% | 42.70% at placement (`make check-floorplan-rev`, passed) | 47.66% at placement (passed) |
 | aspect ratio | 1.4 tall to 1 wide (A0) | 1.399 (188.30 x 263.52 um core) | 178.09 x 263.52 um core |
-| port registers | within 46.85 ps of the mean arrival | 639 of 1,120 over, worst 126.9 ps (SS) | 142 of 1,120 over, worst 107.4 ps (SS) |
-| clock slew | at most 60 ps at TT | 279.0 ps at 128 pins | 230.7 ps at 43 pins |
-| signal slew, load | 320 ps, Liberty's capacitance limits | 978 slew pins, 1 capacitance pin (SS) | 389 slew pins, no capacitance pin (SS) |
-| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.41 m), none on M1, M8, M9 | wires on M2 to M7 (1.33 m), none on M1, M8, M9 |
-| static IR drop | under 3% per rail | 1.13% (7.9 mV) | 1.18% (8.3 mV) |
-| power | no limit; measured on the workload | 134.7 mW | 132.6 mW |
-| DRC, LVS | clean | DRC, LVS and routing passed | DRC, LVS and routing passed (no violation; the run's routing and lvs checks failed only on run r15's pending rows of shorts, since rewritten) |
-| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 24 checks passed | SIGNOFF FAIL, 22 checks passed, with run r15's pending rows |
+| port registers | within 46.85 ps of the mean arrival | 193 of 1,120 over, worst 136.1 ps (SS) | 142 of 1,120 over, worst 107.4 ps (SS) |
+| clock slew | at most 60 ps at TT | 360.0 ps at 78 pins | 230.7 ps at 43 pins |
+| signal slew, load | 320 ps, Liberty's capacitance limits | 869 slew pins, no capacitance pin (SS) | 389 slew pins, no capacitance pin (SS) |
+| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.35 m), none on M1, M8, M9 | wires on M2 to M7 (1.33 m), none on M1, M8, M9 |
+| static IR drop | under 3% per rail | 1.32% (9.3 mV) | 1.18% (8.3 mV) |
+| power | no limit; measured on the workload | 132.9 mW | 132.6 mW |
+| DRC, LVS | clean | DRC and LVS passed; routing failed (1 M3 spacing at `q_v1`'s south edge, left by the stopped ECO) | DRC, LVS and routing passed (no violation; the run's routing and lvs checks failed only on run r15's pending rows of shorts, since rewritten) |
+| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 23 checks passed | SIGNOFF FAIL, 22 checks passed, with run r15's pending rows |
 
 ## Layout of the repository
 
@@ -178,21 +177,12 @@ synthesis with the current RTL.
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 
-CI (`.ci/run`) took 16 min 26 s in a clean clone of commit `464cb15` (five of
-five stages passing, beside B0's global route), 18 min 2 s in one of commit
-`9db3fc0` (beside A0's final stage and sign-off), 20 min 19 s in one of commit `f50b3b9` (five of
-five stages passing, with no flow run beside it), 18 min 53 s in one of commit `a7efd84`, 16 min 29 s in one of commit `2288c80` (five of
-five stages passing, beside B0's final stage and sign-off), 20 min 15 s in a clean clone of commit `755c224` and
-24 min 49 s in one of commit `ca550fc` (run r10, each while two global
-routes ran on the machine; placement alone took 13 minutes at four threads in
-the build of that run). It took 20 min 21 s in a clean clone of commit `ac0ca16`
-(1,221 s, all five stages passing) on a machine with no other runs. Its
-longest path is synthesis (about 3.5 minutes), floorplan and placement
-(about 11 minutes in run r2) and the early sign-off checks (about 4
-minutes); the function checks run beside it (mutants 232 s). The earlier
-figure of 40 minutes (commit `7fcfe6c`) was measured while flow runs shared
-the machine, and its placement stage took twice as long; the share of each
-cause in that difference was not measured.
+CI (`.ci/run`) took 15 min 42 s (942 s, five of five stages passing) in a
+clean clone of commit `1e301b0`, beside B0's final stage and sign-off run, and 20 min 21 s
+in one of commit `ac0ca16` on a machine with no other runs. Its longest
+path is synthesis (about 4 minutes), floorplan and placement (about 12
+minutes at four threads) and the early sign-off checks (about 4 minutes);
+the function checks run beside it (mutants about 4 minutes).
 
 ## Tools
 
