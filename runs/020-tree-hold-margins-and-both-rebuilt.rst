@@ -205,8 +205,13 @@ The worst setup paths run from ``core.lane_control[5]`` to the lanes'
 ``sr_tvalid`` to ``loader.state``: the paths that the ECO repairs. The
 port-skew check's worst register is now ``write_data_pass.out_valid``
 (757.5 ps against a mean of 621.4 ps at SS), which is also the worst
-clock-slew pin of A0 and B0's worst fast-corner port-skew register; it
-was not traced in this run. Of the registers that record 019 traced,
+clock-slew pin of A0 and B0's worst fast-corner port-skew register. Read
+from the final databases, that flop stands alone at (83.2, 3.5) um on the
+south edge, beside the ``wd_out`` pins, and hangs directly on a tree net,
+``clknet_3_0_0_core_clk_regs`` on A0 (BUFx24 driver at (97.3, 117.2) um,
+about 128 um of wire away) and ``clknet_3_1_0_core_clk_regs`` on B0
+(driver at (69.0, 102.1) um, about 113 um); no leaf buffer stands near
+it. Of the registers that record 019 traced,
 ``unload.output_valid`` and ``ring_node.registers.last[3]`` are clocked at
 573.9 and 573.7 ps at SS, 47.5 and 47.7 ps before the mean (r14: 126.9 ps
 after it for ``unload.output_valid``), and ``unload.status_pending`` at
@@ -247,6 +252,8 @@ Next
   router's misses there were M3 spacings), or mend the last violations by
   a scripted reroute of every net near them on the ECO's failed database,
   then A0's ECO, round, final stage and sign-off again.
-- ``write_data_pass.out_valid``'s clock branch (A0 and B0).
+- ``write_data_pass.out_valid``'s clock: a leaf buffer beside it, as
+  ``flow/clock_leaves.tcl`` gives far leaves, for a flop that hangs alone
+  on a tree net (A0 and B0).
 - A0's hand-off views are of the database without the ECO and are to be
   built again once A0's ECO completes.

@@ -115,9 +115,11 @@ Open:
 - Timing after routing: slew on long nets is not repaired on the
   extracted parasitics; clock leaf nets are routed on M2 and M3, where the
   tree assumed M5, because the global router gives the clock layers to
-  non-leaf nets only; `write_data_pass.out_valid` is the worst port-skew
-  and clock-slew register of A0 and the worst fast-corner one of B0, and
-  was not traced.
+  non-leaf nets only; `write_data_pass.out_valid`, the worst port-skew and
+  clock-slew register of A0 and the worst fast-corner one of B0, stands
+  alone at the south edge by the `wd_out` pins and hangs directly on a
+  tree net whose driver is 113 to 128 um of wire away (read from r16's
+  final databases).
 - B0's box beside the west window (x 0 to 20 um, y 110 to 135 um) is still
   78% full: the ring node's flops there take seven delay cells on each
   scan input and more on their data inputs, for the 250 ps of hold
