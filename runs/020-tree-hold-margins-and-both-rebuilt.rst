@@ -210,8 +210,7 @@ from the final databases, that flop stands alone at (83.2, 3.5) um on the
 south edge, beside the ``wd_out`` pins, and hangs directly on a tree net,
 ``clknet_3_0_0_core_clk_regs`` on A0 (BUFx24 driver at (97.3, 117.2) um,
 about 128 um of wire away) and ``clknet_3_1_0_core_clk_regs`` on B0
-(driver at (69.0, 102.1) um, about 113 um); no leaf buffer stands near
-it. Of the registers that record 019 traced,
+(driver at (69.0, 102.1) um, about 113 um). Of the registers that record 019 traced,
 ``unload.output_valid`` and ``ring_node.registers.last[3]`` are clocked at
 573.9 and 573.7 ps at SS, 47.5 and 47.7 ps before the mean (r14: 126.9 ps
 after it for ``unload.output_valid``), and ``unload.status_pending`` at
