@@ -501,28 +501,86 @@ if {$changed > 0} {
   puts "$name: $against_strips violations against the keep-out strips only"
   puts "$name: $violations routing violations after the ECO, $baseline before"
 
-  # A few violations left: their signal nets are routed again, once. A0's
-  # second ECO of run r12 ended with three, each an M4 wire of a port
-  # buffer's net against a VDD shape at (35.0, 262.2) um.
-  if {$violations > $baseline && $violations <= 20} {
-    set nets {}
-    foreach {- net_name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [$block findNet [string map {\\ {}} $net_name]]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
+  # A few violations left (the input's own included, which the route of every
+  # net can clear): the nets in them and every signal net whose
+  # global-route guide passes within 1 um of one are routed again, and once
+  # more within 3 um if any is left. A0's second ECO of run r12 ended with
+  # three, each an M4 wire of a port buffer's net against a VDD shape at
+  # (35.0, 262.2) um. A0's ECO of run r16 ended its first route with six at
+  # the junction of q_v0's and q_v1's pins on the south edge (x 88.8 to
+  # 89.3 um), among the grid's via stacks there; its second route then took
+  # only one net, since the report's names were looked up with their
+  # backslashes removed and the database keeps them (core.q_v1_read_data\[19\]),
+  # and the router's repair passes, with every neighbour's wires fixed, stayed
+  # at 16. The database after the first route is kept as ${name}-route_1.odb,
+  # so that a mend can start from it.
+  proc nets_near_violations {block report reach_um} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($reach_um * $dbu)}]
+    set nets [dict create]
+    set windows {}
+    foreach {- sources x0 y0 x1 y1} [regexp -all -inline -line \
+        {^\s*srcs:(.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+      foreach {- net_name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $net_name]]
+        }
+        if {$net eq "NULL"} {
+          error "nets_near_violations: net $net_name of the DRC report is not found"
+        }
+        if {![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+      lappend windows [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+        [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+    }
+    set listed [regexp -all -line {^violation type:} $report]
+    if {[llength $windows] == 0 || [llength $windows] != $listed} {
+      error "nets_near_violations: [llength $windows] violation boxes read from the DRC report, which lists $listed"
+    }
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set near 0
+        foreach window $windows {
+          lassign $window x0 y0 x1 y1
+          if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          dict set nets [$net getName] $net
+          break
+        }
       }
     }
-    foreach net [lsort -unique $nets] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    return [dict values $nets]
+  }
+  if {$violations > 0 && $violations <= 50} {
+    write_db $::env(RESULTS_DIR)/${name}-route_1.odb
+    foreach {round reach_um} {2 1.0 3 3.0} {
+      set nets [nets_near_violations $block $report $reach_um]
+      foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      puts "$name: [llength $nets] nets in violations or within $reach_um um of one routed again"
+      lset route_args 1 $::env(REPORTS_DIR)/${name}_drc_$round.rpt
+      log_cmd detailed_route {*}$route_args
+      lassign [count_violations $::env(REPORTS_DIR)/${name}_drc_$round.rpt] violations against_strips report
+      puts "$name: $violations routing violations after route $round, $baseline before"
+      if {$violations == 0} {
+        break
       }
     }
-    puts "$name: [llength [lsort -unique $nets]] nets in violations routed again"
-    lset route_args 1 $::env(REPORTS_DIR)/${name}_drc_2.rpt
-    log_cmd detailed_route {*}$route_args
-    lassign [count_violations $::env(REPORTS_DIR)/${name}_drc_2.rpt] violations against_strips report
-    puts "$name: $violations routing violations after the second route, $baseline before"
   }
   if {$violations > $baseline} {
     write_db $::env(RESULTS_DIR)/${name}-failed.odb
