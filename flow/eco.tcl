@@ -16,6 +16,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set name [expr {[env_var_exists_and_non_empty ECO_NAME] ? $::env(ECO_NAME) : "5_4_eco"}]
 set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "design setup hold"}]
+# Height of the keep-out strips under the lower tier (below), um
+set ::strip_height 0.05
 
 if {!$resume} {
   # Parasitics and constraints
@@ -366,10 +368,17 @@ if {!$resume} {
   # spacing against a macro's obstruction there in two runs (B0, run r11: q_v1
   # at (94.248, 6.224) um; A0's ECO of run r11: q_v1 at (91.188, 6.224) um,
   # which failed that ECO), both a wire ending within 16 nm under the macro's
-  # south edge. A routing obstruction on M1 to M3 from 0.2 um below each such
-  # edge up to it keeps wires out of that band; the cells of the next row down
-  # end 0.3 um below the edge. M4 stays open, since the macros' M4 pins reach
-  # down to their south edges: with M4 in the strips, A0's ECO found each
+  # south edge. A routing obstruction on M1 to M3 under each such edge keeps
+  # wire ends away from it (M3's end-of-line rules reach 31 nm). Until run
+  # r17 the strips were 0.2 um high, and took the band's M2 tracks and every
+  # M3 stub under the macros: the nets from q_v1's lowest read-data pins
+  # then turned south only west of its edge, between the grid's via stacks
+  # at x 88.8 to 89.1 um, and A0's ECO of runs r16 and r17 ended its route
+  # with six violations there (four against those stacks, and a q_v0 wire
+  # at q_v1's corner), while the route stage, with no strips, ended with
+  # one at (91.053, 6.232) um, an M3 end under q_v1. The strips are now
+  # 0.05 um high. M4 stays open, since the macros' M4 pins reach down to
+  # their south edges: with M4 in the strips, A0's ECO found each
   # read_data[0] pin 0 nm from a strip (six spacing violations). The strips
   # stand only for the router and are removed after it.
   set dbu [$block getDbUnitsPerMicron]
@@ -386,7 +395,7 @@ if {!$resume} {
     foreach layer_name {M1 M2 M3} {
       set layer [[ord::get_db_tech] findLayer $layer_name]
       lappend strips [odb::dbObstruction_create $block $layer [$box xMin] \
-        [expr {[$box yMin] - round(0.2 * $dbu)}] [$box xMax] [$box yMin]]
+        [expr {[$box yMin] - round($::strip_height * $dbu)}] [$box xMax] [$box yMin]]
     }
   }
   puts "$name: [llength $strips] keep-out strips under the lower tier's south edges"
@@ -423,11 +432,11 @@ if {!$resume} {
   puts "$name: $unwired signal nets without wires before the detailed route"
 } else {
   # The keep-out strips stand in the resumed database; they are found again
-  # as its only obstructions, each 0.2 um high under a macro.
+  # as its only obstructions, each strip_height high under a macro.
   set strips {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box yMax] - [$box yMin] != round(0.2 * [$block getDbUnitsPerMicron])} {
+    if {[$box yMax] - [$box yMin] != round($::strip_height * [$block getDbUnitsPerMicron])} {
       error "$name: obstruction [$box xMin] [$box yMin] [$box xMax] [$box yMax] in the resumed database is no keep-out strip"
     }
     lappend strips $obstruction
@@ -441,13 +450,12 @@ if {$changed > 0} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  if {!$resume} {
+  proc route_with_retries {block name route_args} {
+    set retries 0
     # The router can still stop on a pin without an access point (DRT-1231),
     # on a net that was not touched. Wires around that pin are then removed
     # too, and the route runs again, up to three times. The pin's name comes
     # from this run's log.
-    set retries 0
-    set ::stopped_pins [dict create]
     while {[catch {log_cmd detailed_route {*}$route_args} message]} {
       if {![string match *DRT-1231* $message] || [incr retries] > 3} {
         error $message
@@ -494,6 +502,10 @@ if {$changed > 0} {
       }
       puts "$name: DRT-1231 at $pin_name; [llength [lsort -unique $nets]] nets to be routed again"
     }
+  }
+  set ::stopped_pins [dict create]
+  if {!$resume} {
+    route_with_retries $block $name $route_args
   }
 
   # The router checks the whole block, so the input's own violations count
@@ -547,7 +559,11 @@ if {$changed > 0} {
   # within 1 um of a violation went again, 232 nets, most of them long
   # read-data nets whose new routes met other nets along their whole
   # length: the next route's first pass read 1,805 violations and its
-  # tenth 70. Pins within reach pick the nets that end at the violations.
+  # tenth 70. Pins within reach pick the nets that end at the violations:
+  # 106 nets, resumed from r17's first route, whose next route stopped on a
+  # pin without an access point (a scan input near the junction) in its
+  # first pass with 690 violations, so these routes now take the first
+  # route's retries too.
   # The database after the first route is kept as ${name}-route_1.odb, from
   # which ECO_RESUME_DB restarts the stage.
   proc nets_near_violations {block report reach_um} {
@@ -620,7 +636,7 @@ if {$changed > 0} {
       }
       puts "$name: [llength $nets] nets in violations or with a pin within $reach_um um of one routed again"
       lset route_args 1 $::env(REPORTS_DIR)/${name}_drc_$round.rpt
-      log_cmd detailed_route {*}$route_args
+      route_with_retries $block $name $route_args
       lassign [count_violations $::env(REPORTS_DIR)/${name}_drc_$round.rpt] violations against_strips report
       puts "$name: $violations routing violations after route $round, $baseline before"
       if {$violations == 0} {
