@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set name [expr {[env_var_exists_and_non_empty ECO_NAME] ? $::env(ECO_NAME) : "5_4_eco"}]
 set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "design setup hold"}]
 # Height of the keep-out strips under the lower tier (below), um
-set ::strip_height 0.05
+set ::strip_height 0.2
 
 if {!$resume} {
   # Parasitics and constraints
@@ -368,17 +368,12 @@ if {!$resume} {
   # spacing against a macro's obstruction there in two runs (B0, run r11: q_v1
   # at (94.248, 6.224) um; A0's ECO of run r11: q_v1 at (91.188, 6.224) um,
   # which failed that ECO), both a wire ending within 16 nm under the macro's
-  # south edge. A routing obstruction on M1 to M3 under each such edge keeps
-  # wire ends away from it (M3's end-of-line rules reach 31 nm). Until run
-  # r17 the strips were 0.2 um high, and took the band's M2 tracks and every
-  # M3 stub under the macros: the nets from q_v1's lowest read-data pins
-  # then turned south only west of its edge, between the grid's via stacks
-  # at x 88.8 to 89.1 um, and A0's ECO of runs r16 and r17 ended its route
-  # with six violations there (four against those stacks, and a q_v0 wire
-  # at q_v1's corner), while the route stage, with no strips, ended with
-  # one at (91.053, 6.232) um, an M3 end under q_v1. The strips are now
-  # 0.05 um high. M4 stays open, since the macros' M4 pins reach down to
-  # their south edges: with M4 in the strips, A0's ECO found each
+  # south edge. A routing obstruction on M1 to M3 from 0.2 um below each such
+  # edge up to it keeps wires out of that band; the cells of the next row down
+  # end 0.3 um below the edge. Strips 0.05 um high, tried on A0 in run r17,
+  # left more violations at the junction of q_v0's and q_v1's pins (ten,
+  # against six with 0.2 um). M4 stays open, since the macros' M4 pins reach
+  # down to their south edges: with M4 in the strips, A0's ECO found each
   # read_data[0] pin 0 nm from a strip (six spacing violations). The strips
   # stand only for the router and are removed after it.
   set dbu [$block getDbUnitsPerMicron]
