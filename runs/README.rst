@@ -652,3 +652,15 @@ working build at the same commit.
      - 95,803
      - 13,063.7
      - ``020-tree-hold-margins-and-both-rebuilt.rst``
+   * - r17
+     - ``30171ae`` to ``55bf2bd``
+     - a0
+     - ECO stage on r16's routed database, four tries (the route's last violations rerouted by guide window, by pins near them, resumed after the first route, with 0.05 um keep-out strips): every first route ended with 6 to 10 violations at the junction of ``q_v0``'s and ``q_v1``'s pins, and no later route cleared them; the database stays r16's
+     - -251.5 (SS, ECO's estimate before its route)
+     -
+     - -25.8 (FF, the same)
+     -
+     - 6 to 10
+     -
+     -
+     - ``021-a0-eco-junction.rst``

@@ -33,12 +33,18 @@ other items were open. What stands:
 - A0, run r16: SIGNOFF FAIL, 23 checks passed, among them drc, lvs, grid,
   ir, rtl, equiv, gatesim, bench, mutants, crossings and power; failed:
   routing, slack, electrical; open: clocks. Its ECO's route of every net
-  stopped at its 20 passes with 8 violations at the junction of `q_v0` and
-  `q_v1` on the die's south edge, and the stage's second route of the nets
-  in violation was stopped by hand, so the flow passed the routed database
-  on without the ECO's repairs and `build/flow/a0/eco.failed` makes `make
-  signoff` fail for A0; the threshold-voltage round alone took setup from
-  -384.6 to -313.9 ps. Misses: setup -313.9 ps at SS (298 endpoints, the
+  ended its 20 passes with violations at the junction of `q_v0`'s and
+  `q_v1`'s pins on the die's south edge, so the flow passed the routed
+  database on without the ECO's repairs and `build/flow/a0/eco.failed`
+  makes `make signoff` fail for A0; the threshold-voltage round alone took
+  setup from -384.6 to -313.9 ps. Run r17
+  (`runs/021-a0-eco-junction.rst`) ran A0's ECO four more times with the
+  flow of `30171ae` to `55bf2bd` (the nets of the last violations found by
+  their stored names, the nets that end near them routed again, a resume
+  after the first route, thinner keep-out strips), and none ended clean:
+  the junction lies beside an M5 strap pair of the grid and its via
+  stacks, 0.1 um west of `q_v1`'s pin edge. A0's database and figures are
+  therefore r16's. Misses: setup -313.9 ps at SS (298 endpoints, the
   lane registers from `lane_control[5]`), -89.0 ps at TT, met at FF; hold
   -59.7 ps at every corner (`sr_tvalid` to `loader.state`), both modes;
   the detailed route's one violation, an M3 spacing at `q_v1`'s south edge
@@ -64,6 +70,9 @@ other items were open. What stands:
   floorplan (47.66%, 16 scan chains of 819 to 820 flops, every supply pin
   connected), layout (SLVT 7.30%), scan shift through all 16 chains, and
   the four-state check on the netlist written from the routed database.
+  B0's ECO was not run again with the flow of run r17: its first route
+  ended with no violation in r16, and the changes of r17 act only after a
+  first route that leaves violations (read from the code and r16's log).
 - The tree stage repairs hold on the functional paths to 30 ps and on the
   shift paths, from a flop to its neighbour's scan input, to 10 ps. At
   30 ps everywhere, about 12,400 of each revision's 15,400 to 15,700 delay
@@ -108,18 +117,26 @@ other items were open. What stands:
 Open:
 
 - Every row of `signoff/pending`.
-- A0's ECO route: at the junction of `q_v0` and `q_v1` on the south edge
-  (x 88.8 to 89.3 um, y 5.1 to 6.2 um) it ended its 20 passes with
-  violations of `q_v1_read_data` nets against the keep-out strips and the
-  supply rails, and routing only those nets again made 16 of them.
+- A0's ECO route: at the junction of `q_v0`'s and `q_v1`'s pins on the
+  south edge (x 88.8 to 89.6 um, y 4.8 to 6.6 um) its route of every net
+  ended with six to ten violations each time it ran to its end (runs r16
+  and r17), and routing the nets near them again did not clear them
+  (record 021). Two of the lower tier's six
+  pin edges have an M5 strap pair of the grid within 0.3 um (`q_v1`'s
+  west edge and `app_v0`'s east edge); keeping the pairs off those edges
+  needs both revisions rebuilt from the floorplan.
+- A0's port skew: `write_data_pass.out_valid` hangs on a tree net itself,
+  about 128 um of wire from its driver (136.1 to 138.0 ps after the mean
+  at every corner; on B0 the same register is the worst at FF), and at SS
+  two banks, `unload.dec_tdata` and `loader.hint_write_data`, sit 47 to 49
+  ps before the mean, as the port registers as a whole arrive 35.6 ps
+  before the mean of all registers (record 021). Both are for the tree
+  stage.
 - Timing after routing: slew on long nets is not repaired on the
   extracted parasitics; clock leaf nets are routed on M2 and M3, where the
   tree assumed M5, because the global router gives the clock layers to
-  non-leaf nets only; `write_data_pass.out_valid`, the worst port-skew and
-  clock-slew register of A0 and the worst fast-corner one of B0, stands
-  alone at the south edge by the `wd_out` pins and hangs directly on a
-  tree net whose driver is 113 to 128 um of wire away (read from r16's
-  final databases).
+  non-leaf nets only; `write_data_pass.out_valid` is also the worst
+  clock-slew pin of both revisions.
 - B0's box beside the west window (x 0 to 20 um, y 110 to 135 um) is still
   78% full: the ring node's flops there take seven delay cells on each
   scan input and more on their data inputs, for the 250 ps of hold
@@ -144,7 +161,8 @@ Sign-off's own figures from the routed databases of run r16
 (`runs/020-tree-hold-margins-and-both-rebuilt.rst`) with extracted
 parasitics (`runs/signoff.csv`), both rebuilt from synthesis with the
 current RTL and the flow of commit `1e301b0`. A0's database has no ECO
-repair, because its ECO's route was stopped with violations left.
+repair, because its ECO's route ended with violations in runs r16 and r17
+(record 021).
 
 | target | specification | A0 measured (r16, no ECO repair) | B0 measured (r16) |
 |---|---|---|---|
@@ -206,7 +224,7 @@ kit or of the flow is copied into the repository.
 | `make four-state` | the four-state reset check of the RTL in Icarus (`tests/four_state/`); `make four-state-netlist ODB=...` runs it on the netlist of a database, and `make four-state-broken` shows it failing with one flop's reset cut |
 | `python3 model/collapse_study.py` | counts, over random jobs, victims that the model loses after they were right (specification, Arithmetic) |
 | `make cases` | rewrites `tests/cases` from the model |
-| `make synth floorplan place cts groute route eco eco-vt final REV=a0` | one stage of the flow; each stage keeps its database under `build/flow/REV` and is redone only when its inputs change; detailed route stops after 20 passes (`flow/stages/droute.mk`); `eco` repairs timing on the routed database (`flow/eco.tcl`) and, when it fails, passes the routed database on unchanged and leaves `build/flow/REV/eco.failed`, which fails `make signoff`; `eco-vt` swaps threshold voltages along the failing paths of the ECO's extracted route (`flow/eco_vt.tcl`) |
+| `make synth floorplan place cts groute route eco eco-vt final REV=a0` | one stage of the flow; each stage keeps its database under `build/flow/REV` and is redone only when its inputs change; detailed route stops after 20 passes (`flow/stages/droute.mk`); `eco` repairs timing on the routed database (`flow/eco.tcl`; when its first route leaves violations it writes `5_4_eco-route_1.odb`, from which `ECO_RESUME_DB` and `ECO_RESUME_DRC` restart it) and, when it fails, passes the routed database on unchanged and leaves `build/flow/REV/eco.failed`, which fails `make signoff`; `eco-vt` swaps threshold voltages along the failing paths of the ECO's extracted route (`flow/eco_vt.tcl`) |
 | `make views REV=a0` | hand-off views of a revision's final database into `build/views/REV`: GDS, abstract LEF, netlists, SPEF of each corner, SDC of each mode, a timing model for each mode and corner, each in an OpenROAD session of its own (`flow/views.mk`, `doc/integration.rst`) |
 | `make pins REV=a0`, `make pin-compare` | the pin list `doc/pins_REV.csv` from the final database, and the comparison of A0's and B0's lists; `make pin-compare-test` shows that it rejects bad lists |
 | `make picture REV=a0` | redraws `doc/layout_REV.png` from the routed database and `doc/layout_REV_routed.png` from its GDS |
