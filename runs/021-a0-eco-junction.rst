@@ -158,5 +158,10 @@ Next
 - Tree stage: give a register that hangs on a tree net a leaf
   (``write_data_pass.out_valid`` on both revisions), and bring the port
   registers' mean nearer the mean of all registers at SS, where 162 of
-  them sit within 2 ps outside the window.
+  them sit within 2 ps outside the window. Read from r16's final
+  databases, 271 flops of A0 (135 of B0) sit more than 30 um from the
+  driver of a clock net that also drives clock buffers; on A0, 197 of
+  them hang on the trees below clock gates and 16 on ``ring_clk``'s.
+  ``out_valid`` is the farthest (128 um on A0, 113 um on B0), so a rule by
+  distance alone would move many flops that the checks do not flag.
 - A0's ECO, final stage, sign-off and views on the rebuilt database.
