@@ -176,6 +176,45 @@ dict for {name inst} $macros {
   }
 }
 
+# Each pin edge stands at least 1 um from the power grid's M5 straps, whose
+# via stacks take the tracks that the pin nets turn on (record 021).
+set strap_clearance_min [expr {round(1.0 * $dbu)}]
+set straps {}
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+if {[llength $straps] == 0} {
+  fail "no M5 straps on VDD or VSS"
+}
+dict for {name inst} $macros {
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set nearest {}
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    if {$y0 >= [$box yMax] || $y1 <= [$box yMin]} {
+      continue
+    }
+    set distance [expr {$edge < $x0 ? $x0 - $edge : ($edge > $x1 ? $edge - $x1 : 0)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest ne {} && $nearest < $strap_clearance_min} {
+    fail "macro $name pin edge at x [um $edge] um stands [um $nearest] um from an M5 strap, less than [um $strap_clearance_min]"
+  }
+}
+
 # No cell within the access depth of a pin edge
 set access_depth [expr {round(2.16 * $dbu)}]
 set zones {}

@@ -77,7 +77,7 @@ split_far_clock_leaves cts_post 20.0
 # a hold delay at every input, which the north and south strips have no room
 # for. Each ungated clock buffer or clock gate of core_clk whose flops are
 # mostly port registers is moved to the ungated tap that brings its flops
-# closest to 25 ps ahead of the mean at the slow corner and at least 5 ps
+# closest to 15 ps ahead of the mean at the slow corner and at least 5 ps
 # ahead at the fast one. Input banks (the pass-through's stage 1 among them)
 # are led because their inputs' hold budget of 0 counts from the mean too, and
 # in run r7 global-route clock wires made the north strip's registers up to
@@ -86,7 +86,10 @@ split_far_clock_leaves cts_post 20.0
 # 52 ps after the mean at sign-off. Sign-off allows 46.85 ps from the mean at
 # every corner, which the lead and the bank's own spread must stay inside, so
 # a tap that leads by more than 32 ps at either corner is taken only when no
-# other comes close.
+# other comes close. The lead was 25 ps up to run r16, whose routed A0 had
+# its port registers as a whole 35.6 ps ahead of all registers' mean at SS,
+# and the unload.dec_tdata and loader.hint_write_data banks, planned here at
+# 25 to 28 ps ahead, 47 to 49 ps ahead at sign-off (record 021).
 #
 # A tap reached over a long wire gains less at the fast corner than at the
 # slow one, because the wire's delay stays while the cells speed up. In run
@@ -105,7 +108,7 @@ split_far_clock_leaves cts_post 20.0
 # the bank's share of the flops, so the banks' choices are planned against
 # each other's shifts before any is made, and a later pass corrects what the
 # estimate missed.
-set port_lead 25.0
+set port_lead 15.0
 set port_lead_limit 32.0
 set ports [dict create]
 foreach name [port_registers] {
@@ -454,6 +457,102 @@ foreach name [dict keys $ports] {
   }
 }
 puts "cts_post: $moved single port registers moved"
+
+# Flops far out on a tree net
+# The tree builder hangs a few flops directly on nets that also drive clock
+# buffers, at the end of the net's longest wire. In run r16 the pass-through's
+# out_valid hung on a level-3 net of core_clk 128 um from its BUFx24 driver in
+# A0 (113 um in B0). The placement estimate put it inside the window, so the
+# rule above left it, but sign-off read it 136 ps after the mean in A0 with
+# 360 ps of clock slew at TT. A flop more than 60 um from the driver of such a
+# net moves, whatever the estimate says, to the nearest leaf net within 30 um
+# that drives flops behind the same clock gates, at most two moved flops to a
+# leaf. In run r16's final A0, 52 flops stood more than 60 um from the driver
+# of such a net (25 in B0), out_valid the farthest; the 198 at 30 to 60 um
+# (92 in B0) stay, since sign-off's misses were not traced to them.
+set far_leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set flops 0
+  set buffers 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+      incr flops
+    } else {
+      incr buffers
+    }
+  }
+  if {$flops > 0 && $buffers == 0} {
+    lappend far_leaves [list $net {*}[$inst getLocation] [gating_cells [$inst findITerm A]]]
+  }
+}
+set far_moved 0
+set far_left 0
+set far_moves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set net [$clock_iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver NULL
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    }
+  }
+  if {$driver eq "NULL" || $buffers == 0} {
+    continue
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  lassign [$driver getLocation] driver_x driver_y
+  set far [expr {(abs($driver_x - $inst_x) + abs($driver_y - $inst_y)) / double($dbu)}]
+  if {$far <= 60.0} {
+    continue
+  }
+  set gates [gating_cells $clock_iterm]
+  set best_net NULL
+  set best_distance 30.0
+  foreach leaf $far_leaves {
+    lassign $leaf leaf_net x y leaf_gates
+    if {$leaf_gates ne $gates || ([dict exists $far_moves $leaf_net] && [dict get $far_moves $leaf_net] >= 2)} {
+      continue
+    }
+    set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
+    if {$distance <= $best_distance} {
+      set best_distance $distance
+      set best_net $leaf_net
+    }
+  }
+  if {$best_net eq "NULL"} {
+    puts [format "cts_post: %s is %.1f um from %s on %s, and no leaf lies within 30 um" \
+      [$inst getName] $far [$driver getName] [$net getName]]
+    incr far_left
+    continue
+  }
+  dict incr far_moves $best_net
+  puts [format "cts_post: %s, %.1f um from %s on %s, moved to %s (%.1f um)" \
+    [$inst getName] $far [$driver getName] [$net getName] [$best_net getName] $best_distance]
+  $clock_iterm disconnect
+  $clock_iterm connect $best_net
+  incr far_moved
+}
+puts "cts_post: $far_moved flops far out on tree nets moved, $far_left left"
 
 # Port budgets after the tree
 # The SDC counts port delays from the registers' mean clock arrival, which exists only

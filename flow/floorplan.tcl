@@ -217,6 +217,111 @@ foreach tier [list $upper_tier $lower_tier] {
   puts "floorplan: [expr {$tier eq $upper_tier ? {upper} : {lower}}] channels [lmap channel $channels {um $channel}] um"
 }
 
+# Pin edges clear of the M5 strap pairs
+# The power grid (flow/pdn.tcl) puts a pair of M5 straps every 5.4 um from
+# 0.24 to 0.552 um east of the core's west edge, with an M2-to-M5 via stack
+# on every rail that the pair crosses. In runs r16 and r17, q_v1's pin edge
+# stood 0.096 um east of a pair; where its lowest read-data nets turn south
+# beside the pair's via stacks under the tier, and q_v0's read-data nets pass
+# under q_v1, every ECO route ended with six violations (record 021). Each
+# unit that moves as one (a macro alone, or partners back to back) shifts by
+# whole sites, by at most 3.24 um, to the nearest place where each of its pin
+# edges stands 1.2 um or more from a pair, or failing that as far as it gets.
+# A flush macro leaves less than a row's minimum length at the core edge,
+# which gets no row.
+set strap_pitch [expr {round(5.4 * $dbu)}]
+set strap_pair_x0 [expr {round(0.24 * $dbu)}]
+set strap_pair_width [expr {round(0.312 * $dbu)}]
+set pin_edge_goal [expr {round(1.2 * $dbu)}]
+set pin_edge_min [expr {round(1.0 * $dbu)}]
+proc strap_clearance {edge grid} {
+  lassign $grid origin pitch width
+  set offset [expr {($edge - $origin) % $pitch}]
+  if {$offset <= $width} {
+    return 0
+  }
+  return [expr {min($offset - $width, $pitch - $offset)}]
+}
+proc pin_edge {block place} {
+  lassign $place name orient x
+  if {$orient eq "MY"} {
+    return [expr {$x + [macro_width $block $name]}]
+  }
+  return $x
+}
+set strap_grid [list [expr {$core_x0 + $strap_pair_x0}] $strap_pitch $strap_pair_width]
+foreach tier [list $upper_tier $lower_tier] {
+  set units {}
+  for {set index 0} {$index < [llength $tier]} {incr index} {
+    set names [lindex $tier $index 0]
+    if {[lindex $tier $index 1] eq "R0" && [lindex $tier [expr {$index + 1}] 1] eq "MY"} {
+      set names [concat $names [lindex $tier [expr {$index + 1}] 0]]
+      incr index
+    }
+    lappend units $names
+  }
+  foreach names $units {
+    set places {}
+    foreach place $macro_places {
+      if {[lindex $place 0] in $names} {
+        lappend places $place
+      }
+    }
+    set edges [lmap place $places {pin_edge $block $place}]
+    set x_min [tcl::mathfunc::min {*}[lmap place $places {lindex $place 2}]]
+    set x_max [tcl::mathfunc::max {*}[lmap place $places {expr {[lindex $place 2] + [macro_width $block [lindex $place 0]]}}]]
+    set best_shift 0
+    set best_score -1
+    for {set step 0} {$step <= 60} {incr step} {
+      foreach shift [lsort -integer -unique [list [expr {-$step * $site_width}] [expr {$step * $site_width}]]] {
+        if {$x_min + $shift < $core_x0 || $x_max + $shift > $core_x1_b0} {
+          continue
+        }
+        set clearance [tcl::mathfunc::min {*}[lmap edge $edges {strap_clearance [expr {$edge + $shift}] $strap_grid}]]
+        set score [expr {min($pin_edge_goal, $clearance)}]
+        if {$score > $best_score} {
+          set best_score $score
+          set best_shift $shift
+        }
+      }
+    }
+    if {$best_score < $pin_edge_min} {
+      error "floorplan: no place within 3.24 um keeps the pin edges of $names [um $pin_edge_min] um from the M5 straps"
+    }
+    if {$best_shift != 0} {
+      puts "floorplan: $names shifted [um $best_shift] um, pin edges [um $best_score] um or more from the M5 straps"
+    }
+    set macro_places [lmap place $macro_places {
+      if {[lindex $place 0] in $names} {
+        lset place 2 [expr {[lindex $place 2] + $best_shift}]
+      }
+      set place
+    }]
+  }
+
+  # Each channel keeps twice the access depth after the shifts.
+  set edges {}
+  foreach entry $tier {
+    lassign $entry stack orient
+    foreach place $macro_places {
+      if {[lindex $place 0] eq [lindex $stack 0]} {
+        lappend edges [list $orient [lindex $place 2] [expr {[lindex $place 2] + [macro_width $block [lindex $stack 0]]}] [lindex $stack 0]]
+      }
+    }
+  }
+  set widths {}
+  foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+    if {[lindex $west 0] eq "MY" && [lindex $east 0] eq "R0"} {
+      set channel [expr {[lindex $east 1] - [lindex $west 2]}]
+      if {$channel < 2 * $access_depth} {
+        error "floorplan: the channel between [lindex $west 3] and [lindex $east 3] is [um $channel] um after the shifts"
+      }
+      lappend widths [um $channel]
+    }
+  }
+  puts "floorplan: [expr {$tier eq $upper_tier ? {upper} : {lower}}] channels after the shifts $widths um"
+}
+
 foreach place $macro_places {
   lassign $place name orient x y
   set inst [find_macro $block $name]

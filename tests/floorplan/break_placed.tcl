@@ -1,5 +1,5 @@
-# Broken copy of a placed sungrebe database, from ODB, BREAK (si, vdd or
-# macro-vss), OUT and EXPECT, which receives the FAIL line the floorplan check must print
+# Broken copy of a placed sungrebe database, from ODB, BREAK (si, vdd,
+# macro-vss or strap), OUT and EXPECT, which receives the FAIL line the floorplan check must print
 
 foreach name {ODB BREAK OUT EXPECT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -53,8 +53,39 @@ switch $::env(BREAK) {
       }
     }
   }
+  strap {
+    # First macro with its pins on the west (R0) moved so that its pin edge
+    # stands 0.096 um east of the nearest M5 strap, as q_v1's did in run r16
+    set straps {}
+    foreach supply {VDD VSS} {
+      foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+            lappend straps [$box xMax]
+          }
+        }
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0" && [llength $straps] > 0} {
+        lassign [$inst getLocation] x y
+        set nearest [lindex $straps 0]
+        foreach strap $straps {
+          if {abs($strap - $x) < abs($nearest - $x)} {
+            set nearest $strap
+          }
+        }
+        set edge [expr {$nearest + 96}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $edge $y
+        $inst setPlacementStatus FIRM
+        set expected "FAIL: macro [string range [$inst getName] 0 end-6] pin edge at x [format %.3f [expr {$edge / 1000.0}]] um stands 0.096 um from an M5 strap, less than 1.000"
+        break
+      }
+    }
+  }
   default {
-    puts "break_placed: unknown break $::env(BREAK) (si, vdd or macro-vss)"
+    puts "break_placed: unknown break $::env(BREAK) (si, vdd, macro-vss or strap)"
     exit 1
   }
 }

@@ -2,7 +2,7 @@
 #   make check-floorplan-broken   every copy must fail the check with its own FAIL line
 
 FLOORPLAN_SOURCE ?= build/flow/a0/results/asap7/sungrebe/base/3_place.odb
-FLOORPLAN_BREAKS := si vdd macro-vss
+FLOORPLAN_BREAKS := si vdd macro-vss strap
 FLOORPLAN_BROKEN := build/floorplan_broken
 
 .PHONY: check-floorplan-broken
