@@ -61,21 +61,34 @@ switch $::env(BREAK) {
       foreach swire [[$block findNet $supply] getSWires] {
         foreach box [$swire getWires] {
           if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
-            lappend straps [$box xMax]
+            lappend straps [list [$box xMin] [$box xMax]]
           }
         }
       }
     }
+    # Places 0.096 um east of a strap with no other strap nearer
+    set places {}
+    foreach strap $straps {
+      set place [expr {[lindex $strap 1] + 96}]
+      set clear 1
+      foreach other $straps {
+        if {[lindex $other 0] < $place + 96 && [lindex $other 1] > $place - 96 && $other ne $strap} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend places $place
+      }
+    }
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0" && [llength $straps] > 0} {
+      if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0" && [llength $places] > 0} {
         lassign [$inst getLocation] x y
-        set nearest [lindex $straps 0]
-        foreach strap $straps {
-          if {abs($strap - $x) < abs($nearest - $x)} {
-            set nearest $strap
+        set edge [lindex $places 0]
+        foreach place $places {
+          if {abs($place - $x) < abs($edge - $x)} {
+            set edge $place
           }
         }
-        set edge [expr {$nearest + 96}]
         $inst setPlacementStatus PLACED
         $inst setLocation $edge $y
         $inst setPlacementStatus FIRM
