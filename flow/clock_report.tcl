@@ -36,6 +36,47 @@ proc gating_cells {iterm} {
   return $gates
 }
 
+# The clock port that an input pin's tree starts from, and its clock gates:
+# two pins with equal groups share a clock and the same gates.
+proc clock_group {iterm} {
+  set root ""
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      set root [[lindex $bterms 0] getName]
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input NULL
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm CLK]
+    } else {
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal]} {
+          set input $candidate
+          break
+        }
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list $root [gating_cells $iterm]]
+}
+
 proc summary {values} {
   set values [lsort -real $values]
   set total 0.0

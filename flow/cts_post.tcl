@@ -400,10 +400,10 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  set gates [gating_cells [$inst findITerm A]]
+  set gates [clock_group [$inst findITerm A]]
   if {$drives_flops} {
     set reach 20.0
-  } elseif {[llength $gates] == 0 && [string match *core_clk [$inst getName]]} {
+  } elseif {[llength [lindex $gates 1]] == 0 && [string match *core_clk [$inst getName]]} {
     set reach 40.0
   } else {
     continue
@@ -429,7 +429,7 @@ foreach name [dict keys $ports] {
   }
   set target [expr {$flop_mean - ([dict exists $input_ports $name] && ![dict exists $output_ports $name] ? 15.0 : 0.0)}]
   set clock_iterm [$inst findITerm CLK]
-  set gates [gating_cells $clock_iterm]
+  set gates [clock_group $clock_iterm]
   lassign [$inst getLocation] inst_x inst_y
   set best_cost [expr {abs($offset + $flop_mean - $target)}]
   set best_net NULL
@@ -465,12 +465,19 @@ puts "cts_post: $moved single port registers moved"
 # A0 (113 um in B0). The placement estimate put it inside the window, so the
 # rule above left it, but sign-off read it 136 ps after the mean in A0 with
 # 360 ps of clock slew at TT. A flop more than 60 um from the driver of such a
-# net moves, whatever the estimate says, to the nearest leaf net within 30 um
-# that drives flops behind the same clock gates, at most two moved flops to a
-# leaf. In run r16's final A0, 52 flops stood more than 60 um from the driver
-# of such a net (25 in B0), out_valid the farthest; the 198 at 30 to 60 um
-# (92 in B0) stay, since sign-off's misses were not traced to them.
-set far_leaves {}
+# net moves, whatever the estimate says, to a tree net of the same clock and
+# the same clock gates whose driver stands within 30 um: the one whose
+# driver's arrival plus 0.35 ps/um of wire comes closest to the mean arrival
+# at the leaf drivers of that clock and those gates, with nearby nets
+# preferred at 0.1 ps/um, and at most two moved flops to a net. Nets that
+# drive clock buffers count, since out_valid had no leaf within 30 um in
+# run r18's first tree. In run r16's final A0, 52 flops stood more than 60 um
+# from the driver of such a net (25 in B0), out_valid the farthest; the 198
+# at 30 to 60 um (92 in B0) stay, since sign-off's misses were not traced to
+# them. The first version of this rule matched clock gates only, and moved
+# five ring_clk flops onto core_clk leaves (run r18, stopped at the tree).
+set tree_nets {}
+set leaf_arrivals [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
     continue
@@ -491,8 +498,11 @@ foreach inst [$block getInsts] {
       incr buffers
     }
   }
+  set group [clock_group [$inst findITerm A]]
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  lappend tree_nets [list $net {*}[$inst getLocation] $group $arrival]
   if {$flops > 0 && $buffers == 0} {
-    lappend far_leaves [list $net {*}[$inst getLocation] [gating_cells [$inst findITerm A]]]
+    dict lappend leaf_arrivals $group $arrival
   }
 }
 set far_moved 0
@@ -525,29 +535,45 @@ foreach inst [$block getInsts] {
   if {$far <= 60.0} {
     continue
   }
-  set gates [gating_cells $clock_iterm]
+  set group [clock_group $clock_iterm]
+  if {[lindex $group 0] eq "" || ![dict exists $leaf_arrivals $group]} {
+    puts [format "cts_post: %s is %.1f um from %s on %s, and its clock has no leaf behind the same gates" \
+      [$inst getName] $far [$driver getName] [$net getName]]
+    incr far_left
+    continue
+  }
+  set arrivals [dict get $leaf_arrivals $group]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set best_net NULL
-  set best_distance 30.0
-  foreach leaf $far_leaves {
-    lassign $leaf leaf_net x y leaf_gates
-    if {$leaf_gates ne $gates || ([dict exists $far_moves $leaf_net] && [dict get $far_moves $leaf_net] >= 2)} {
+  set best_cost 1e9
+  foreach tree_net $tree_nets {
+    lassign $tree_net candidate x y candidate_group arrival
+    if {$candidate eq $net || $candidate_group ne $group ||
+        ([dict exists $far_moves $candidate] && [dict get $far_moves $candidate] >= 2)} {
       continue
     }
     set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
-    if {$distance <= $best_distance} {
+    if {$distance > 30.0} {
+      continue
+    }
+    set cost [expr {abs($arrival + 0.35 * $distance - $target) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_net $candidate
       set best_distance $distance
-      set best_net $leaf_net
+      set best_arrival $arrival
     }
   }
   if {$best_net eq "NULL"} {
-    puts [format "cts_post: %s is %.1f um from %s on %s, and no leaf lies within 30 um" \
+    puts [format "cts_post: %s is %.1f um from %s on %s, and no net of its clock and gates is driven within 30 um" \
       [$inst getName] $far [$driver getName] [$net getName]]
     incr far_left
     continue
   }
   dict incr far_moves $best_net
-  puts [format "cts_post: %s, %.1f um from %s on %s, moved to %s (%.1f um)" \
-    [$inst getName] $far [$driver getName] [$net getName] [$best_net getName] $best_distance]
+  puts [format "cts_post: %s, %.1f um from %s on %s (%s), moved to %s, driven %.1f um away at %.1f ps against the leaves' %.1f ps" \
+    [$inst getName] $far [$driver getName] [$net getName] [lindex $group 0] [$best_net getName] \
+    $best_distance $best_arrival $target]
   $clock_iterm disconnect
   $clock_iterm connect $best_net
   incr far_moved
