@@ -466,16 +466,23 @@ puts "cts_post: $moved single port registers moved"
 # rule above left it, but sign-off read it 136 ps after the mean in A0 with
 # 360 ps of clock slew at TT. A flop more than 60 um from the driver of such a
 # net moves, whatever the estimate says, to a tree net of the same clock and
-# the same clock gates whose driver stands within 30 um: the one whose
-# driver's arrival plus 0.35 ps/um of wire comes closest to the mean arrival
-# at the leaf drivers of that clock and those gates, with nearby nets
-# preferred at 0.1 ps/um, and at most two moved flops to a net. Nets that
-# drive clock buffers count, since out_valid had no leaf within 30 um in
-# run r18's first tree. In run r16's final A0, 52 flops stood more than 60 um
-# from the driver of such a net (25 in B0), out_valid the farthest; the 198
-# at 30 to 60 um (92 in B0) stay, since sign-off's misses were not traced to
-# them. The first version of this rule matched clock gates only, and moved
-# five ring_clk flops onto core_clk leaves (run r18, stopped at the tree).
+# the same clock gates whose driver stands within 30 um, at most two moved
+# flops to a net. Its target is the mean arrival of core_clk's flops, or for
+# another clock or behind gates the mean arrival at the leaf drivers of its
+# clock and gates. The net whose driver's arrival plus 0.35 ps/um of wire
+# comes closest is taken, with nearby nets preferred at 0.1 ps/um, if it lands
+# within 30 ps of the target. Where the best lands earlier, the flop gets a
+# chain of clock buffers of its own from that net, one buffer at a time beside
+# the flop until the estimate comes within 10 ps of the target, eight at most.
+# Nets that drive clock buffers count: in run r18's first tree the only nets
+# of core_clk without gates within 80 um of out_valid were the delay chain
+# that feeds the south strip's bank gates, 150 ps ahead of the leaves. The
+# first version of this rule matched clock gates only, and moved five ring_clk
+# flops onto core_clk leaves (run r18, stopped at the tree).
+#
+# In run r16's final A0, 52 flops stood more than 60 um from the driver of
+# such a net (25 in B0), out_valid the farthest; the 198 at 30 to 60 um (92 in
+# B0) stay, since sign-off's misses were not traced to them.
 set tree_nets {}
 set leaf_arrivals [dict create]
 foreach inst [$block getInsts] {
@@ -505,7 +512,10 @@ foreach inst [$block getInsts] {
     dict lappend leaf_arrivals $group $arrival
   }
 }
+set chain_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set chain_index 0
 set far_moved 0
+set far_chained 0
 set far_left 0
 set far_moves [dict create]
 foreach inst [$block getInsts] {
@@ -536,14 +546,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set group [clock_group $clock_iterm]
-  if {[lindex $group 0] eq "" || ![dict exists $leaf_arrivals $group]} {
+  if {$group eq [list core_clk {}]} {
+    set target $flop_mean
+  } elseif {[lindex $group 0] ne "" && [dict exists $leaf_arrivals $group]} {
+    set arrivals [dict get $leaf_arrivals $group]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  } else {
     puts [format "cts_post: %s is %.1f um from %s on %s, and its clock has no leaf behind the same gates" \
       [$inst getName] $far [$driver getName] [$net getName]]
     incr far_left
     continue
   }
-  set arrivals [dict get $leaf_arrivals $group]
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set best_net NULL
   set best_cost 1e9
   foreach tree_net $tree_nets {
@@ -556,29 +569,56 @@ foreach inst [$block getInsts] {
     if {$distance > 30.0} {
       continue
     }
-    set cost [expr {abs($arrival + 0.35 * $distance - $target) + 0.1 * $distance}]
+    set estimate [expr {$arrival + 0.35 * $distance}]
+    set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best_net $candidate
       set best_distance $distance
-      set best_arrival $arrival
+      set best_estimate $estimate
     }
   }
-  if {$best_net eq "NULL"} {
-    puts [format "cts_post: %s is %.1f um from %s on %s, and no net of its clock and gates is driven within 30 um" \
-      [$inst getName] $far [$driver getName] [$net getName]]
+  if {$best_net eq "NULL" || $best_estimate > $target + 30.0} {
+    puts [format "cts_post: %s is %.1f um from %s on %s, and no net of its clock and gates driven within 30 um comes within 30 ps of %.1f ps" \
+      [$inst getName] $far [$driver getName] [$net getName] $target]
     incr far_left
     continue
   }
   dict incr far_moves $best_net
-  puts [format "cts_post: %s, %.1f um from %s on %s (%s), moved to %s, driven %.1f um away at %.1f ps against the leaves' %.1f ps" \
-    [$inst getName] $far [$driver getName] [$net getName] [lindex $group 0] [$best_net getName] \
-    $best_distance $best_arrival $target]
   $clock_iterm disconnect
   $clock_iterm connect $best_net
-  incr far_moved
+  if {$best_estimate >= $target - 30.0} {
+    puts [format "cts_post: %s, %.1f um from %s on %s, moved to %s, driven %.1f um away, at %.1f ps against %.1f ps" \
+      [$inst getName] $far [$driver getName] [$net getName] [$best_net getName] $best_distance $best_estimate $target]
+    incr far_moved
+    continue
+  }
+  set feed $best_net
+  set pin [get_pins [$inst getName]/CLK]
+  for {set count 1} {$count <= 8} {incr count} {
+    set buffer [odb::dbInst_create $block $chain_master far_flop_clock_buffer_$chain_index]
+    set chain_net [odb::dbNet_create $block far_flop_clock_$chain_index]
+    incr chain_index
+    $chain_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $chain_net
+    $clock_iterm disconnect
+    $clock_iterm connect $chain_net
+    $buffer setLocation [expr {$inst_x + $count * $dbu}] $inst_y
+    $buffer setPlacementStatus PLACED
+    set feed $chain_net
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival >= $target - 10.0} {
+      break
+    }
+  }
+  puts [format "cts_post: %s, %.1f um from %s on %s, moved to %s, driven %.1f um away, behind %d clock buffers of its own, at %.1f ps against %.1f ps" \
+    [$inst getName] $far [$driver getName] [$net getName] [$best_net getName] $best_distance \
+    [expr {min($count, 8)}] $arrival $target]
+  incr far_chained
 }
-puts "cts_post: $far_moved flops far out on tree nets moved, $far_left left"
+puts "cts_post: flops far out on tree nets: $far_moved moved, $far_chained moved behind buffers of their own, $far_left left"
 
 # Port budgets after the tree
 # The SDC counts port delays from the registers' mean clock arrival, which exists only
