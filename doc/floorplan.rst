@@ -110,17 +110,30 @@ channel gets the minimum of 4.32 um, and the rest is shared in proportion to
 the fakeram pins that face the channel, because every route that does not fit
 over the macros climbs out through a channel:
 
-=========================  =====  ========
-channel                    pins   width
-=========================  =====  ========
-cm_a, app_a0               790    16.902 um
-app_a1, app_a2             534    12.852 um
-adec, cm_v                 662    14.904 um
-app_v0, app_v1             534    6.696 um
-q_v0 and q_a0, q_v1 and    2084   13.608 um
+=========================  =====  ==========  ============
+channel                    pins   share       after shifts
+=========================  =====  ==========  ============
+cm_a, app_a0               790    16.902 um   16.214 um
+app_a1, app_a2             534    12.852 um   11.306 um
+adec, cm_v                 662    14.904 um   16.220 um
+app_v0, app_v1             534    6.696 um    5.474 um
+q_v0 and q_a0, q_v1 and    2084   13.608 um   14.756 um
 q_a1
-app_v2, vinfo              790    7.830 um
-=========================  =====  ========
+app_v2, vinfo              790    7.830 um    6.662 um
+=========================  =====  ==========  ============
+
+The shares then move by the shifts that keep every pin edge clear of the
+grid's M5 straps. Each pair of M5 straps (5.4 um pitch, 0.24 to 0.552 um
+east of the core's west edge and every 5.4 um after) carries an M2-to-M5
+via stack on every rail it crosses, and those stacks take the M2 to M4
+tracks on which a pin's nets turn. In runs r16 and r17, ``q_v1``'s pin edge
+stood 0.096 um east of a pair, and every route of every net in the ECO ended
+with 6 to 10 violations there. Each unit that moves as one (a macro alone,
+or partners back to back) shifts by whole sites, at most 3.24 um, to the
+nearest place where each of its pin edges stands at least 1.2 um from a
+pair: ``cm_a`` +0.918 um, ``app_a0`` and ``app_a1`` +0.216, ``app_a2`` and
+``adec`` -1.350, ``app_v0`` +1.242, and ``q_v1``, ``q_a1`` and ``app_v2``
++1.134. The floorplan check fails any pin edge within 1 um of an M5 strap.
 
 The Q channel is the densest. Each fakeram7_64x256 edge has its 256
 read-data and 256 write-data pins in the lowest 24.5 um of the macro at one

@@ -664,3 +664,39 @@ working build at the same commit.
      -
      -
      - ``021-a0-eco-junction.rst``
+   * - r18
+     - ``92d7196``
+     - a0
+     - rebuild from the floorplan: macros shifted so that every pin edge stands 1.2 um or more from the grid's M5 strap pairs; far tree flops moved within their clock and gates (``out_valid`` behind six buffers of its own), port banks led by 15 ps; placement, tree (placement parasitics), global route (global-route parasitics, no repair; 1,357 s stage). Two earlier tries of the tree rule were stopped at global route
+     - -233.6 / -45.1 / -257.7
+     - -1,561.6 / -318.5 / -48,258.3
+     - - / -21.5 / -207.6
+     - 0
+     -
+     - 95,810
+     - 13,080.4
+     - ``022-macro-snap-and-a0-rebuilt.rst``
+   * - r18
+     - ``92d7196``
+     - b0
+     - the same as A0's row (575 s stage)
+     - -288.5 / -106.6 / -127.8
+     - -1,823.6 / -6,631.2 / -37,725.1
+     - - / +9.1 / -42.8
+     - 0
+     -
+     - 96,516
+     - 13,114.8
+     - ``022-macro-snap-and-a0-rebuilt.rst``
+   * - r18
+     - ``92d7196``
+     - a0
+     - detailed route (18 passes, 48 min, 1 violation at ``q_v1``'s south edge), ECO (73 min; its route of every net ended with none), threshold-voltage round and final stage under make, sign-off in full: SIGNOFF FAIL, 23 checks passed; failed: slack and routing, each only on a stale pending row; clocks and electrical open
+     - -143.9 (SS)
+     - -848.3
+     - -126.0 (FF)
+     -
+     - 0
+     - 96,686
+     - 13,242.4
+     - ``022-macro-snap-and-a0-rebuilt.rst``

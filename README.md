@@ -9,53 +9,52 @@ single-port SRAM macros, delivered as revision A0 and as revision B0, which
 cedes a strip along the east edge. The block is one flat level, so no timing
 across a hierarchy is needed.
 
-![A0 routed, run r16: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
+![A0 routed, run r18: macros blue with their pin edges red, flops coloured by unit (decoder core orange, loader blue, unload green, ring node yellow, pass-through purple), other cells grey](doc/layout_a0.png)
 
-![A0 signal wiring from the GDS of run r16: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
+![A0 signal wiring from the GDS of run r18: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
 
-![B0 routed, run r16, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
+![B0 routed, run r16 (macro places before the shifts of run r18), same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
 
 ## Status
 
-The block is not signed off. Run r16
-(`runs/020-tree-hold-margins-and-both-rebuilt.rst`) rebuilt both revisions
-from synthesis with the RTL of commit `f117908` (the mended decoder
+The block is not signed off. Run r18
+(`runs/022-macro-snap-and-a0-rebuilt.rst`) rebuilt both revisions from
+the floorplan with the RTL of commit `f117908` (the mended decoder
 arithmetic of `b516345`; specification, Arithmetic) and the flow of commit
-`1e301b0`, through detailed route, the ECO, the threshold-voltage round,
-the final stage and the sign-off command under `make`, one stage at a time
-and with no step by hand but one: A0's ECO was stopped in its second
-route. `signoff/pending` lists every open item with its
-figure and cause; a partial sign-off run on each revision with those rows
-(slack, clocks, electrical, routing and lvs) found every miss under a row
-and no row without a miss: lvs passed on both and routing on B0, and the
-other items were open. What stands:
+`92d7196`, which shifts the macros so that every pin edge stands at least
+1.2 um from the power grid's M5 strap pairs, and took A0 through detailed
+route, the ECO, the threshold-voltage round, the final stage and the
+sign-off command under `make`, one stage at a time and with no step by
+hand. B0's routed database and figures below are still run r16's
+(`runs/020-tree-hold-margins-and-both-rebuilt.rst`, flow of `1e301b0`,
+macro places before the shifts). `signoff/pending` lists every open item
+with its figure and cause; a partial sign-off run on A0 with its rows
+(slack, clocks, electrical) found every miss under a row and no row
+without a miss. What stands:
 
-- A0, run r16: SIGNOFF FAIL, 23 checks passed, among them drc, lvs, grid,
-  ir, rtl, equiv, gatesim, bench, mutants, crossings and power; failed:
-  routing, slack, electrical; open: clocks. Its ECO's route of every net
-  ended its 20 passes with violations at the junction of `q_v0`'s and
-  `q_v1`'s pins on the die's south edge, so the flow passed the routed
-  database on without the ECO's repairs and `build/flow/a0/eco.failed`
-  makes `make signoff` fail for A0; the threshold-voltage round alone took
-  setup from -384.6 to -313.9 ps. Run r17
-  (`runs/021-a0-eco-junction.rst`) ran A0's ECO four more times with the
-  flow of `30171ae` to `55bf2bd` (the nets of the last violations found by
-  their stored names, the nets that end near them routed again, a resume
-  after the first route, thinner keep-out strips), and none ended clean:
-  the junction lies beside an M5 strap pair of the grid and its via
-  stacks, 0.1 um west of `q_v1`'s pin edge. A0's database and figures are
-  therefore r16's. Misses: setup -313.9 ps at SS (298 endpoints, the
-  lane registers from `lane_control[5]`), -89.0 ps at TT, met at FF; hold
-  -59.7 ps at every corner (`sr_tvalid` to `loader.state`), both modes;
-  the detailed route's one violation, an M3 spacing at `q_v1`'s south edge
-  that the ECO's keep-out strips exist for; clock slew 360.0 ps at TT (78
-  pins); port skew 136.1 ps (193 of 1,120 port registers; run r14: 126.9
-  ps, 639); 869 slew pins at SS and no capacitance pin. Run r14's A0
-  database, built with the flow of `ee3ded0` and the RTL of that commit,
-  was routed clean and read setup -131.4 ps at SS and hold -47.7 ps at FF
-  (record 018). A0's own checks on r16's database pass: floorplan, layout,
-  scan shift and the four-state check of its netlist.
-- B0, run r16: the full sign-off run, made before B0's rows of
+- A0, run r18: SIGNOFF FAIL, 23 checks passed, among them drc, lvs,
+  grid, ir (1.62% drop), rtl, equiv, gatesim, bench, mutants, crossings
+  and power (133.65 mW); failed: slack and routing, each only on a pending
+  row that nothing fails under any more (since removed); open: clocks,
+  electrical. Its ECO's route of every net ended clean (it had ended with
+  6 to 10 violations beside the strap pair at `q_v1`'s pin edge in runs
+  r16 and r17), so A0 routes with the ECO's repairs in the database and
+  routing passes. Misses: setup -143.9 ps at SS (80 endpoints, 0.85 ns in
+  all; the lane control registers to every lane's `q_read` and
+  `new_magnitude`), met at TT and FF; hold -89.8 ps at SS, -105.2 at TT
+  and -126.0 at FF, both modes, on lane 11's `collected_signs`, whose
+  gated clock arrives 270 to 420 ps after the mean; clock slew 205.65 ps at
+  TT (67 pins); port skew 81.1 ps at SS (559 of 1,120 port registers,
+  most of them two banks up to 70 ps early), 75.8 at TT and 70.8 at FF
+  (14 over); 1,111 slew pins at SS and no capacitance pin. Against r16:
+  setup -313.9 to -143.9 ps, port skew 136.1 to 81.1 ps, clock slew 360.0
+  to 205.65 ps, hold -59.7 to -126.0 ps (worse). A0's own checks on this
+  database pass: floorplan (42.70%, 16 scan chains of 819 to 820 flops),
+  layout (SLVT 8.45%), scan shift through all 16 chains, and the
+  four-state check of its netlist.
+- B0, run r16 (macro places before run r18's shifts, so `make` no longer
+  rebuilds this database; B0's rebuild with the flow of `92d7196` is under
+  way and is not part of these figures): the full sign-off run, made before B0's rows of
   `signoff/pending` were rewritten, gave SIGNOFF FAIL with 22 checks passed,
   among them drc, grid, ir (1.18% drop), rtl, equiv, gatesim, bench,
   mutants, crossings and power (132.6 mW); routing and lvs failed only on
@@ -70,15 +69,16 @@ other items were open. What stands:
   floorplan (47.66%, 16 scan chains of 819 to 820 flops, every supply pin
   connected), layout (SLVT 7.30%), scan shift through all 16 chains, and
   the four-state check on the netlist written from the routed database.
-  B0's ECO was not run again with the flow of run r17: its first route
-  ended with no violation in r16, and the changes of r17 act only after a
-  first route that leaves violations (read from the code and r16's log).
 - The tree stage repairs hold on the functional paths to 30 ps and on the
   shift paths, from a flop to its neighbour's scan input, to 10 ps. At
   30 ps everywhere, about 12,400 of each revision's 15,400 to 15,700 delay
   cells stood in front of scan inputs (run r14); run r16 has 8,142 on A0
-  and 9,187 on B0, and its global routes ended with no overflow in 699 s
-  (A0) and 176 s (B0) of routing.
+  and 9,187 on B0. Run r18's global routes ended with no overflow (stages
+  of 1,357 s on A0 and 575 s on B0).
+- The tree stage moves a flop that hangs more than 60 um out on a tree net
+  to a nearby net of its own clock and gates, or behind clock buffers of
+  its own (`write_data_pass.out_valid` in run r18), and leads the port
+  banks by 15 ps at the slow corner.
 - Placement limits fanout to 24 before its repair and connects the supply
   pins of the cells that it makes.
 - The ECO stage repairs setup and hold on the extracted parasitics and then
@@ -88,11 +88,12 @@ other items were open. What stands:
   with no cell moved. On B0 of run r16 the routed database read -192.3 ps
   at SS, the ECO's route -86.5 ps and the round -46.4 ps, which sign-off
   read.
-- Hand-off views of both revisions' r16 databases are built (`make views
-  REV=a0` and `REV=b0`, about three minutes each, into `build/views/REV`,
-  not committed); A0's are of the database without the ECO's repairs. The
-  pin lists `doc/pins_a0.csv` and `doc/pins_b0.csv` written from r16's
-  databases equal the committed ones, and `make pin-compare` passes.
+- Hand-off views (`make views REV=a0`, about three minutes, into
+  `build/views/REV`, not committed) are built from A0's r18 database, and
+  `doc/pins_a0.csv` is written from it. B0's views and `doc/pins_b0.csv`
+  are of its r16 database, whose write-data pins stand 0.912 um west of
+  A0's new ones, so `make pin-compare` fails on the committed lists until
+  B0 is rebuilt.
 - Function: the reference model writes the vectors and the RTL matches it
   bit for bit. Sign-off's `bench` passes all twelve runs, among them the
   collapse run, which checks corrected codewords against the data sent and
@@ -103,8 +104,8 @@ other items were open. What stands:
   registers the lane controls per group, two changes let sign-off's rtl
   check match the netlist's registers (record 013), `b516345` mends the
   arithmetic, and `9db3fc0` restates one term of the adjuster so that
-  Icarus elaborates it, with the logic proved unchanged (record 018). Both
-  revisions' layouts of run r16 are of the current RTL.
+  Icarus elaborates it, with the logic proved unchanged (record 018). A0's
+  layout of run r18 and B0's of run r16 are of the current RTL.
 - Synthesis gives 82,571 cells at 32 lanes (sign-off's count of run r16),
   not the estimate of about 50,000; the specification gives the measured
   count and the reason.
@@ -117,26 +118,24 @@ other items were open. What stands:
 Open:
 
 - Every row of `signoff/pending`.
-- A0's ECO route: at the junction of `q_v0`'s and `q_v1`'s pins on the
-  south edge (x 88.8 to 89.6 um, y 4.8 to 6.6 um) its route of every net
-  ended with six to ten violations each time it ran to its end (runs r16
-  and r17), and routing the nets near them again did not clear them
-  (record 021). Two of the lower tier's six
-  pin edges have an M5 strap pair of the grid within 0.3 um (`q_v1`'s
-  west edge and `app_v0`'s east edge); keeping the pairs off those edges
-  needs both revisions rebuilt from the floorplan.
-- A0's port skew: `write_data_pass.out_valid` hangs on a tree net itself,
-  about 128 um of wire from its driver (136.1 to 138.0 ps after the mean
-  at every corner; on B0 the same register is the worst at FF), and at SS
-  two banks, `unload.dec_tdata` and `loader.hint_write_data`, sit 47 to 49
-  ps before the mean, as the port registers as a whole arrive 35.6 ps
-  before the mean of all registers (record 021). Both are for the tree
-  stage.
+- B0 with the macro shifts: its placement, tree and global route of run
+  r18 are built (no overflow; setup -106.6 ps at the tree, against -47.8
+  in r16, on `dec_tready` to the ring node's `registers.last` through two
+  hold delay cells); its detailed route, ECO and sign-off are not yet run.
+- A0's port skew: `write_data_pass.stage_valid` is now the worst port
+  register (+81.1 ps at SS) and was not traced; at SS the banks
+  `unload.dec_tdata` and `write_data_pass.stage_data` arrive up to 70 ps
+  before the mean, although the tree stage planned them 17 to 27 ps ahead:
+  the routed tree's mean at SS moves away from the placement estimate that
+  the tree stage plans with (record 022).
+- A0's hold: the clock gate `_145765_`'s tree puts lane 11's
+  `collected_signs` registers 270 to 420 ps after the mean; the tree
+  builder placed that gate's two buffers about 40 um from the gate and its
+  flops.
 - Timing after routing: slew on long nets is not repaired on the
   extracted parasitics; clock leaf nets are routed on M2 and M3, where the
   tree assumed M5, because the global router gives the clock layers to
-  non-leaf nets only; `write_data_pass.out_valid` is also the worst
-  clock-slew pin of both revisions.
+  non-leaf nets only.
 - B0's box beside the west window (x 0 to 20 um, y 110 to 135 um) is still
   78% full: the ring node's flops there take seven delay cells on each
   scan input and more on their data inputs, for the 250 ps of hold
@@ -144,9 +143,9 @@ Open:
   109 violations; run r16's routes converged with the same fill, so the
   fill is no longer known to stop a route, but it was not reduced.
 - A clean `make signoff` of both revisions in one session: a detailed
-  route or an ECO of either revision takes 38 to 41 GB at fourteen
-  threads, so they run one after another, and run r16 took 6 h 18 min
-  from synthesis to A0's sign-off run, with A0's ECO stopped.
+  route or an ECO of either revision takes 38 to 43 GB at fourteen
+  threads, so they run one after another; in run r18, A0 took 3 h 13 min
+  from its tree stage to the end of its sign-off run.
 - Release 1.0 is not made: it needs that clean run.
 - A weakness of the arithmetic: the six-bit APP cannot hold a strong channel
   value and three messages, so a codeword that is right but has not yet
@@ -157,29 +156,28 @@ Open:
 
 ## Targets and results
 
-Sign-off's own figures from the routed databases of run r16
-(`runs/020-tree-hold-margins-and-both-rebuilt.rst`) with extracted
-parasitics (`runs/signoff.csv`), both rebuilt from synthesis with the
-current RTL and the flow of commit `1e301b0`. A0's database has no ECO
-repair, because its ECO's route ended with violations in runs r16 and r17
-(record 021).
+Sign-off's own figures (`runs/signoff.csv`, extracted parasitics) from
+A0's routed database of run r18 (`runs/022-macro-snap-and-a0-rebuilt.rst`,
+flow of commit `92d7196`) and B0's of run r16
+(`runs/020-tree-hold-margins-and-both-rebuilt.rst`, flow of commit
+`1e301b0`, macro places before the shifts), both with the current RTL.
 
-| target | specification | A0 measured (r16, no ECO repair) | B0 measured (r16) |
+| target | specification | A0 measured (r18) | B0 measured (r16) |
 |---|---|---|---|
-| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -313.9 ps, 298 endpoints (SS); -89.0 ps (TT); met (FF); hold WNS -59.7 ps (SS), -59.2 ps (TT), -59.5 ps (FF), both modes | setup WNS -46.4 ps, 28 endpoints (SS); met (TT, FF); hold met at every corner, both modes |
+| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -143.9 ps, 80 endpoints (SS); met (TT, FF); hold WNS -89.8 ps (SS), -105.2 ps (TT), -126.0 ps (FF), both modes | setup WNS -46.4 ps, 28 endpoints (SS); met (TT, FF); hold met at every corner, both modes |
 | ring clock | 10 ns, asynchronous | met in both modes | met in both modes |
 | throughput | iteration cycles x lanes at most 70,656 | 1,984 x 32 = 63,488 | the same |
-| cells | ceiling 100,000, planned about 50,000 | 82,571 synthesized, 95,803 in the routed database | 82,571 synthesized, 97,573 in the routed database |
-| SLVT share | at most 32% of cells | 9.59% (`make check-layout`, passed) | 7.30% (`make check-layout`, passed) |
+| cells | ceiling 100,000, planned about 50,000 | 82,571 synthesized, 96,686 in the routed database | 82,571 synthesized, 97,573 in the routed database |
+| SLVT share | at most 32% of cells | 8.45% (`make check-layout`, passed) | 7.30% (`make check-layout`, passed) |
 | utilization | A0 43%, B0 48% | 42.70% at placement (`make check-floorplan-rev`, passed) | 47.66% at placement (passed) |
 | aspect ratio | 1.4 tall to 1 wide (A0) | 1.399 (188.30 x 263.52 um core) | 178.09 x 263.52 um core |
-| port registers | within 46.85 ps of the mean arrival | 193 of 1,120 over, worst 136.1 ps (SS) | 142 of 1,120 over, worst 107.4 ps (SS) |
-| clock slew | at most 60 ps at TT | 360.0 ps at 78 pins | 230.7 ps at 43 pins |
-| signal slew, load | 320 ps, Liberty's capacitance limits | 869 slew pins, no capacitance pin (SS) | 389 slew pins, no capacitance pin (SS) |
-| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.35 m), none on M1, M8, M9 | wires on M2 to M7 (1.33 m), none on M1, M8, M9 |
-| static IR drop | under 3% per rail | 1.32% (9.3 mV) | 1.18% (8.3 mV) |
-| power | no limit; measured on the workload | 132.9 mW | 132.6 mW |
-| DRC, LVS | clean | DRC and LVS passed; routing failed (1 M3 spacing at `q_v1`'s south edge, left by the stopped ECO) | DRC, LVS and routing passed (no violation; the run's routing and lvs checks failed only on run r15's pending rows of shorts, since rewritten) |
+| port registers | within 46.85 ps of the mean arrival | 559 of 1,120 over, worst 81.1 ps (SS); 75.8 ps (TT), 70.8 ps (FF) | 142 of 1,120 over, worst 107.4 ps (SS) |
+| clock slew | at most 60 ps at TT | 205.65 ps at 67 pins | 230.7 ps at 43 pins |
+| signal slew, load | 320 ps, Liberty's capacitance limits | 1,111 slew pins, no capacitance pin (SS) | 389 slew pins, no capacitance pin (SS) |
+| signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.38 m), none on M1, M8, M9 | wires on M2 to M7 (1.33 m), none on M1, M8, M9 |
+| static IR drop | under 3% per rail | 1.62% (11.4 mV) | 1.18% (8.3 mV) |
+| power | no limit; measured on the workload | 133.7 mW | 132.6 mW |
+| DRC, LVS | clean | DRC, LVS and routing passed (no violation) | DRC, LVS and routing passed (no violation; the run's routing and lvs checks failed only on run r15's pending rows of shorts, since rewritten) |
 | sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 23 checks passed | SIGNOFF FAIL, 22 checks passed, with run r15's pending rows |
 
 ## Layout of the repository
@@ -216,7 +214,7 @@ kit or of the flow is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make -j 3 --output-sync=target ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check of the RTL, the flow through placement for A0, `signoff run --early` on the placed database and the floorplan check, which also traces the 16 scan chains and checks every supply pin, and then runs on three broken copies of the database (`make check-floorplan-broken`) |
+| `make -j 3 --output-sync=target ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check of the RTL, the flow through placement for A0, `signoff run --early` on the placed database and the floorplan check, which also traces the 16 scan chains and checks every supply pin, and then runs on four broken copies of the database (`make check-floorplan-broken`) |
 | `make signoff` | rebuilds both revisions to GDS, then runs the sign-off command, the floorplan and layout checks, the scan shift simulation and the four-state check on each revision's netlist; stage times go to `build/stage_times_REV.txt` |
 | `make check-layout` | SLVT share, signal layers and supply pins of a database (`flow/check_layout.tcl`) |
 | `make scan-shift` | scan shift through all 16 chains of a database in Icarus (`tests/scan/`) |
