@@ -1,13 +1,13 @@
-Macros snapped clear of the M5 straps, and A0 rebuilt
-=====================================================
+Macros snapped clear of the M5 straps, and both revisions rebuilt
+=================================================================
 
 Run r18 rebuilds both revisions from the floorplan with the RTL of
 ``f117908`` (synthesis unchanged, so its stamps stood) and the flow of
 ``92d7196``, through placement, the tree and global route side by side,
 then A0 through detailed route, the ECO, the threshold-voltage round, the
 final stage, the sign-off command, its own checks, views and pin list under
-make, one stage at a time. Detailed routes ran at fourteen threads. B0's
-part is in the section "B0" below.
+make, one stage at a time, and then B0 the same way. Detailed routes ran
+at fourteen threads, one at a time.
 
 Changes
 -------
@@ -158,13 +158,67 @@ shift (19 checks) and the four-state check of its netlist (9). The
 hand-off views (``make views REV=a0``, 199 s) and the pin list are of this
 database; the pin list differs from r16's in the write-data pins alone.
 
+B0
+--
+
+=======================  =====================  =====================
+stage                    r16                    r18
+=======================  =====================  =====================
+tree setup / hold        -47.8 / +5.9 ps        -106.6 / +9.1 ps
+global route overflow    0                      0
+detailed route           49 min, 2 violations   54 min, 1 violation
+ECO before / legalized   -192.3 ps / n/a        -174.0 / -84.6 ps
+ECO route of every net   0 violations, 64 min   0 violations, 82 min
+ECO route (extracted)    -86.5 ps SS            -96.6 ps SS
+threshold-voltage round  -46.4 ps SS            -24.5 ps SS
+=======================  =====================  =====================
+
+The tree stage's worst path ran from ``dec_tready`` into the ring node's
+``registers.last`` through two hold delay cells, which the ring node's late
+clock at the fast corner calls for; the ECO's repair took setup to 0.0 ps
+on extracted parasitics before legalization. The detailed route's one
+violation is again an M3 spacing against ``q_v1``'s obstruction below its
+south edge (``core.q_v0_read_data[48]``, x = 97.16 um). The ECO's route of
+every net read 49,054, 11,073, 9,814, 1,136, 503, 336, 312, 276, 253, 223,
+100, 53, 39, 25, 24, 24, 5, 5, 5, 1 and 0 violations, with a peak of
+40.9 GB.
+
+Sign-off in full (20 min): SIGNOFF FAIL, 24 checks passed, among them
+routing, drc, lvs, grid, ir, rtl, equiv, gatesim, bench, mutants,
+crossings and power; failed: slack, on a hold miss of 0.9 ps at FF that no
+pending row covered; open: clocks, electrical. Figures against r16:
+
+========================  ===========================  ===========================
+item                      r16                          r18
+========================  ===========================  ===========================
+routing, lvs              passed                       passed
+setup SS / TT / FF        -46.4 ps (28) / met / met    -24.5 ps (17) / met / met
+hold SS / TT / FF         met                          met / met / -0.9 ps (2)
+port skew SS / TT / FF    107.4 / 88.0 / 82.5 ps       103.0 / 84.8 / 74.2 ps
+port registers over (SS)  142 of 1,120                 23 of 1,120
+clock slew TT             230.7 ps, 43 pins            142.6 ps, 52 pins
+slew pins SS / TT / FF    389 / 77 / 64                520 / 37 / 29
+========================  ===========================  ===========================
+
+The hold miss runs from ``dec_tready`` to ``ring_node.registers.last[11]``,
+whose clock arrives 56.6 ps after the mean of all registers at FF. The
+worst port register is ``core_reset_sync.reset`` (+103.0 ps at SS): its
+leaf in the west window is fed from a level-3 tree buffer about 150 um of
+wire away through a repair buffer; ``out_valid`` is no longer among the
+worst. B0's rows of ``signoff/pending`` were rewritten from this run.
+B0's own checks on the final database pass: floorplan (47.66%, 16 scan
+chains of 819 to 820 flops), layout (SLVT 7.26% of cells), scan shift (19
+checks) and the four-state check of its netlist (9). Its hand-off views
+(``make views REV=b0``, 168 s) and pin list are of this database, and
+``make pin-compare`` passes on the two revisions' lists (1,167 ports).
+
 What the run shows
 ------------------
 
 - The junction is gone with the strap pair: the ECO's route of every net,
   which ended with 6 to 10 violations there in every full run of r16 and
   r17, ended with none, and A0 routes and passes LVS with the ECO's repairs
-  in the database.
+  in the database. B0's ECO route also ended clean.
 - ``out_valid`` no longer sets the port skew or the clock slew.
 - The port banks' lead at SS is set by how far the routed tree's mean
   moves from the placement estimate, which the tree stage does not model;

@@ -700,3 +700,15 @@ working build at the same commit.
      - 96,686
      - 13,242.4
      - ``022-macro-snap-and-a0-rebuilt.rst``
+   * - r18
+     - ``92d7196``
+     - b0
+     - detailed route (18 passes, 54 min, 1 violation at ``q_v1``'s south edge), ECO (82 min; its route of every net ended with none), threshold-voltage round and final stage under make, sign-off in full: SIGNOFF FAIL, 24 checks passed; failed: slack, on a hold miss of 0.9 ps at FF with no pending row; clocks and electrical open
+     - -24.5 (SS)
+     - -96.5
+     - -0.9 (FF)
+     -
+     - 0
+     - 97,533
+     - 13,260.2
+     - ``022-macro-snap-and-a0-rebuilt.rst``

@@ -13,7 +13,7 @@ across a hierarchy is needed.
 
 ![A0 signal wiring from the GDS of run r18: M4 blue, M5 red, M6 green, M7 orange, blended, so that the densest parts are dark](doc/layout_a0_routed.png)
 
-![B0 routed, run r16 (macro places before the shifts of run r18), same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
+![B0 routed, run r18, same colours: B0 cedes the strip along the east edge](doc/layout_b0.png)
 
 ## Status
 
@@ -22,15 +22,13 @@ The block is not signed off. Run r18
 the floorplan with the RTL of commit `f117908` (the mended decoder
 arithmetic of `b516345`; specification, Arithmetic) and the flow of commit
 `92d7196`, which shifts the macros so that every pin edge stands at least
-1.2 um from the power grid's M5 strap pairs, and took A0 through detailed
-route, the ECO, the threshold-voltage round, the final stage and the
-sign-off command under `make`, one stage at a time and with no step by
-hand. B0's routed database and figures below are still run r16's
-(`runs/020-tree-hold-margins-and-both-rebuilt.rst`, flow of `1e301b0`,
-macro places before the shifts). `signoff/pending` lists every open item
-with its figure and cause; a partial sign-off run on A0 with its rows
-(slack, clocks, electrical) found every miss under a row and no row
-without a miss. What stands:
+1.2 um from the power grid's M5 strap pairs, and took A0 and then B0
+through detailed route, the ECO, the threshold-voltage round, the final
+stage and the sign-off command under `make`, one stage at a time and with
+no step by hand. `signoff/pending` lists every open item with its figure
+and cause; a partial sign-off run on each revision with its rows (slack,
+clocks, electrical) checked that every miss lies under a row and every
+row has a miss. What stands:
 
 - A0, run r18: SIGNOFF FAIL, 23 checks passed, among them drc, lvs,
   grid, ir (1.62% drop), rtl, equiv, gatesim, bench, mutants, crossings
@@ -52,23 +50,23 @@ without a miss. What stands:
   database pass: floorplan (42.70%, 16 scan chains of 819 to 820 flops),
   layout (SLVT 8.45%), scan shift through all 16 chains, and the
   four-state check of its netlist.
-- B0, run r16 (macro places before run r18's shifts, so `make` no longer
-  rebuilds this database; B0's rebuild with the flow of `92d7196` is under
-  way and is not part of these figures): the full sign-off run, made before B0's rows of
-  `signoff/pending` were rewritten, gave SIGNOFF FAIL with 22 checks passed,
-  among them drc, grid, ir (1.18% drop), rtl, equiv, gatesim, bench,
-  mutants, crossings and power (132.6 mW); routing and lvs failed only on
-  run r15's rows of shorts, under which nothing fails any more: the
-  detailed route ended with two violations at the lower tier's south edge
-  and the ECO's route of every net with none. Misses: setup -46.4 ps at SS
-  (28 endpoints, 0.15 ns in all; five `q_v0` write-data pins from
-  `loader.input_valid`, the rest by less than 5 ps), met at TT and FF; hold
-  met at every corner in both modes; clock slew 230.7 ps at TT (43 pins);
-  port skew 107.4 ps (142 of 1,120 port registers); 389 slew pins at SS
-  and no capacitance pin. Its own checks on the same database pass:
-  floorplan (47.66%, 16 scan chains of 819 to 820 flops, every supply pin
-  connected), layout (SLVT 7.30%), scan shift through all 16 chains, and
-  the four-state check on the netlist written from the routed database.
+- B0, run r18: SIGNOFF FAIL, 24 checks passed, among them routing, drc,
+  lvs, grid, ir (1.38% drop), rtl, equiv, gatesim, bench, mutants,
+  crossings and power (132.2 mW); failed: slack, on a hold miss of 0.9 ps
+  at FF that had no pending row then (it has one now); open: clocks,
+  electrical. Its ECO's route of every net ended clean. Misses: setup
+  -24.5 ps at SS (17 endpoints, 0.10 ns in all; the lane control
+  registers to the lanes' `new_magnitude`), met at TT and FF; hold -0.9 ps
+  at FF (2 endpoints, `dec_tready` to the ring node's `registers.last`),
+  met at SS and TT, both modes; clock slew 142.6 ps at TT (52 pins); port
+  skew 103.0 ps at SS (23 of 1,120 port registers; worst
+  `core_reset_sync.reset`), 84.8 at TT and 74.2 at FF (11 over); 520 slew
+  pins at SS and no capacitance pin. Against r16: setup -46.4 to -24.5 ps,
+  port skew 107.4 to 103.0 ps (142 to 23 over), clock slew 230.7 to 142.6
+  ps; hold went from met to -0.9 ps at FF. B0's own checks on this
+  database pass: floorplan (47.66%, 16 scan chains of 819 to 820 flops,
+  every supply pin connected), layout (SLVT 7.26%), scan shift through
+  all 16 chains, and the four-state check of its netlist.
 - The tree stage repairs hold on the functional paths to 30 ps and on the
   shift paths, from a flop to its neighbour's scan input, to 10 ps. At
   30 ps everywhere, about 12,400 of each revision's 15,400 to 15,700 delay
@@ -85,15 +83,14 @@ without a miss. What stands:
   slew on the placement estimate, legalizes with the unchanged cells
   locked and routes every signal net again from its guides; the
   threshold-voltage round then swaps flavours on the ECO's extracted route
-  with no cell moved. On B0 of run r16 the routed database read -192.3 ps
-  at SS, the ECO's route -86.5 ps and the round -46.4 ps, which sign-off
-  read.
-- Hand-off views (`make views REV=a0`, about three minutes, into
-  `build/views/REV`, not committed) are built from A0's r18 database, and
-  `doc/pins_a0.csv` is written from it. B0's views and `doc/pins_b0.csv`
-  are of its r16 database, whose write-data pins stand 0.912 um west of
-  A0's new ones, so `make pin-compare` fails on the committed lists until
-  B0 is rebuilt.
+  with no cell moved. On B0 of run r18 the ECO's repair reached 0.0 ps at
+  SS before legalization and -84.6 ps after it, its route read -96.6 ps
+  and the round -24.5 ps, which sign-off read.
+- Hand-off views (`make views REV=a0` and `REV=b0`, about three minutes
+  each, into `build/views/REV`, not committed) and the pin lists
+  `doc/pins_a0.csv` and `doc/pins_b0.csv` are written from the r18
+  databases; the write-data pins moved 0.912 um east with `cm_a`, and
+  `make pin-compare` passes on the two lists (1,167 ports).
 - Function: the reference model writes the vectors and the RTL matches it
   bit for bit. Sign-off's `bench` passes all twelve runs, among them the
   collapse run, which checks corrected codewords against the data sent and
@@ -104,9 +101,9 @@ without a miss. What stands:
   registers the lane controls per group, two changes let sign-off's rtl
   check match the netlist's registers (record 013), `b516345` mends the
   arithmetic, and `9db3fc0` restates one term of the adjuster so that
-  Icarus elaborates it, with the logic proved unchanged (record 018). A0's
-  layout of run r18 and B0's of run r16 are of the current RTL.
-- Synthesis gives 82,571 cells at 32 lanes (sign-off's count of run r16),
+  Icarus elaborates it, with the logic proved unchanged (record 018). Both
+  revisions' layouts of run r18 are of the current RTL.
+- Synthesis gives 82,571 cells at 32 lanes (sign-off's count of run r18),
   not the estimate of about 50,000; the specification gives the measured
   count and the reason.
 - CI synthesizes, scan-inserts and places A0 from a clean clone, and
@@ -118,10 +115,9 @@ without a miss. What stands:
 Open:
 
 - Every row of `signoff/pending`.
-- B0 with the macro shifts: its placement, tree and global route of run
-  r18 are built (no overflow; setup -106.6 ps at the tree, against -47.8
-  in r16, on `dec_tready` to the ring node's `registers.last` through two
-  hold delay cells); its detailed route, ECO and sign-off are not yet run.
+- B0's hold at FF: `dec_tready` into the ring node's `registers.last`,
+  whose clock arrives 56.6 ps after the mean at FF while the input's hold
+  budget counts from the mean.
 - A0's port skew: `write_data_pass.stage_valid` is now the worst port
   register (+81.1 ps at SS) and was not traced; at SS the banks
   `unload.dec_tdata` and `write_data_pass.stage_data` arrive up to 70 ps
@@ -136,8 +132,8 @@ Open:
   extracted parasitics; clock leaf nets are routed on M2 and M3, where the
   tree assumed M5, because the global router gives the clock layers to
   non-leaf nets only.
-- B0's box beside the west window (x 0 to 20 um, y 110 to 135 um) is still
-  78% full: the ring node's flops there take seven delay cells on each
+- B0's box beside the west window (x 0 to 20 um, y 110 to 135 um) was
+  78% full in run r16 (not measured in r18): the ring node's flops there take seven delay cells on each
   scan input and more on their data inputs, for the 250 ps of hold
   uncertainty of `ring_clk`. Run r15's detailed route stopped there with
   109 violations; run r16's routes converged with the same fill, so the
@@ -145,7 +141,8 @@ Open:
 - A clean `make signoff` of both revisions in one session: a detailed
   route or an ECO of either revision takes 38 to 43 GB at fourteen
   threads, so they run one after another; in run r18, A0 took 3 h 13 min
-  from its tree stage to the end of its sign-off run.
+  from its tree stage to the end of its sign-off run, and B0 2 h 48 min
+  from its detailed route to the end of its own.
 - Release 1.0 is not made: it needs that clean run.
 - A weakness of the arithmetic: the six-bit APP cannot hold a strong channel
   value and three messages, so a codeword that is right but has not yet
@@ -157,28 +154,27 @@ Open:
 ## Targets and results
 
 Sign-off's own figures (`runs/signoff.csv`, extracted parasitics) from
-A0's routed database of run r18 (`runs/022-macro-snap-and-a0-rebuilt.rst`,
-flow of commit `92d7196`) and B0's of run r16
-(`runs/020-tree-hold-margins-and-both-rebuilt.rst`, flow of commit
-`1e301b0`, macro places before the shifts), both with the current RTL.
+the routed databases of run r18 (`runs/022-macro-snap-and-a0-rebuilt.rst`),
+both rebuilt from the floorplan with the current RTL and the flow of
+commit `92d7196`.
 
-| target | specification | A0 measured (r18) | B0 measured (r16) |
+| target | specification | A0 measured (r18) | B0 measured (r18) |
 |---|---|---|---|
-| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -143.9 ps, 80 endpoints (SS); met (TT, FF); hold WNS -89.8 ps (SS), -105.2 ps (TT), -126.0 ps (FF), both modes | setup WNS -46.4 ps, 28 endpoints (SS); met (TT, FF); hold met at every corner, both modes |
+| core clock | 937 ps at SS, 0.63 V, 100 C | setup WNS -143.9 ps, 80 endpoints (SS); met (TT, FF); hold WNS -89.8 ps (SS), -105.2 ps (TT), -126.0 ps (FF), both modes | setup WNS -24.5 ps, 17 endpoints (SS); met (TT, FF); hold WNS -0.9 ps, 2 endpoints (FF), met (SS, TT), both modes |
 | ring clock | 10 ns, asynchronous | met in both modes | met in both modes |
 | throughput | iteration cycles x lanes at most 70,656 | 1,984 x 32 = 63,488 | the same |
-| cells | ceiling 100,000, planned about 50,000 | 82,571 synthesized, 96,686 in the routed database | 82,571 synthesized, 97,573 in the routed database |
-| SLVT share | at most 32% of cells | 8.45% (`make check-layout`, passed) | 7.30% (`make check-layout`, passed) |
+| cells | ceiling 100,000, planned about 50,000 | 82,571 synthesized, 96,686 in the routed database | 82,571 synthesized, 97,533 in the routed database |
+| SLVT share | at most 32% of cells | 8.45% (`make check-layout`, passed) | 7.26% (`make check-layout`, passed) |
 | utilization | A0 43%, B0 48% | 42.70% at placement (`make check-floorplan-rev`, passed) | 47.66% at placement (passed) |
 | aspect ratio | 1.4 tall to 1 wide (A0) | 1.399 (188.30 x 263.52 um core) | 178.09 x 263.52 um core |
-| port registers | within 46.85 ps of the mean arrival | 559 of 1,120 over, worst 81.1 ps (SS); 75.8 ps (TT), 70.8 ps (FF) | 142 of 1,120 over, worst 107.4 ps (SS) |
-| clock slew | at most 60 ps at TT | 205.65 ps at 67 pins | 230.7 ps at 43 pins |
-| signal slew, load | 320 ps, Liberty's capacitance limits | 1,111 slew pins, no capacitance pin (SS) | 389 slew pins, no capacitance pin (SS) |
+| port registers | within 46.85 ps of the mean arrival | 559 of 1,120 over, worst 81.1 ps (SS); 75.8 ps (TT), 70.8 ps (FF) | 23 of 1,120 over, worst 103.0 ps (SS); 84.8 ps (TT), 74.2 ps (FF) |
+| clock slew | at most 60 ps at TT | 205.65 ps at 67 pins | 142.6 ps at 52 pins |
+| signal slew, load | 320 ps, Liberty's capacitance limits | 1,111 slew pins, no capacitance pin (SS) | 520 slew pins, no capacitance pin (SS) |
 | signal layers | M1 to M7, M8 and M9 for power | wires on M2 to M7 (1.38 m), none on M1, M8, M9 | wires on M2 to M7 (1.33 m), none on M1, M8, M9 |
-| static IR drop | under 3% per rail | 1.62% (11.4 mV) | 1.18% (8.3 mV) |
-| power | no limit; measured on the workload | 133.7 mW | 132.6 mW |
-| DRC, LVS | clean | DRC, LVS and routing passed (no violation) | DRC, LVS and routing passed (no violation; the run's routing and lvs checks failed only on run r15's pending rows of shorts, since rewritten) |
-| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 23 checks passed | SIGNOFF FAIL, 22 checks passed, with run r15's pending rows |
+| static IR drop | under 3% per rail | 1.62% (11.4 mV) | 1.38% (9.7 mV) |
+| power | no limit; measured on the workload | 133.7 mW | 132.2 mW |
+| DRC, LVS | clean | DRC, LVS and routing passed (no violation) | DRC, LVS and routing passed (no violation) |
+| sign-off | SIGNOFF PASS at A0 and B0 | SIGNOFF FAIL, 23 checks passed | SIGNOFF FAIL, 24 checks passed |
 
 ## Layout of the repository
 
@@ -195,8 +191,8 @@ flow of commit `92d7196`) and B0's of run r16
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 
-CI (`.ci/run`) took 15 min 42 s (942 s, five of five stages passing) in a
-clean clone of commit `1e301b0`, beside B0's final stage and sign-off run, and 20 min 21 s
+CI (`.ci/run`) took 17 min 11 s (1,031 s, five of five stages passing) in a
+clean clone of commit `39079d3`, beside B0's final stage and sign-off run, and 20 min 21 s
 in one of commit `ac0ca16` on a machine with no other runs. Its longest
 path is synthesis (about 4 minutes), floorplan and placement (about 12
 minutes at four threads) and the early sign-off checks (about 4 minutes);
